@@ -208,17 +208,54 @@ module hpe_addr (
   // L3: bucket addresses
   // ===========================================================================
 
-  assign index_ready = !l3_valid || l3_ready;
+  // L3 has a skid register behind it and takes a word only while the skid is
+  // empty, so the issue unit's ready does not reach back into the hash stages
+  logic         skid_valid;
+  logic [127:0] skid_key;
+  logic [15:0]  skid_tag;
+  logic [2:0]   skid_table;
+  logic         skid_enabled;
+  logic         skid_hopscotch;
+  logic [31:0]  skid_index0;
+  logic [31:0]  skid_index1;
+  logic [63:0]  skid_addr0;
+  logic [63:0]  skid_addr1;
+
+  logic [63:0]  index_addr0;
+  logic [63:0]  index_addr1;
+  logic         index_take;
+  logic         l3_load;
+
+  assign index_addr0 = {prefix_sum(index_base, 57'(index0)), 7'b0};
+  assign index_addr1 = {prefix_sum(index_base, 57'(index1)), 7'b0};
+  assign index_ready = !skid_valid;
+  assign index_take  = index_valid && index_ready;
+  assign l3_load     = !l3_valid || l3_ready;
 
   always_ff @(posedge clk) begin
-    if (reset)
-      l3_valid <= 1'b0;
-    else if (index_ready)
-      l3_valid <= index_valid;
+    if (reset) begin
+      l3_valid   <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (l3_load) begin
+      l3_valid   <= skid_valid || index_take;
+      skid_valid <= 1'b0;
+    end else if (index_take) begin
+      skid_valid <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (index_valid && index_ready) begin
+    if (l3_load && skid_valid) begin
+      l3_key       <= skid_key;
+      l3_tag       <= skid_tag;
+      l3_table     <= skid_table;
+      l3_enabled   <= skid_enabled;
+      l3_hopscotch <= skid_hopscotch;
+      l3_index0    <= skid_index0;
+      l3_index1    <= skid_index1;
+      l3_addr0     <= skid_addr0;
+      l3_addr1     <= skid_addr1;
+    end else if (l3_load && index_take) begin
       l3_key       <= index_key;
       l3_tag       <= index_tag;
       l3_table     <= index_table;
@@ -226,8 +263,22 @@ module hpe_addr (
       l3_hopscotch <= index_hopscotch;
       l3_index0    <= index0;
       l3_index1    <= index1;
-      l3_addr0     <= {prefix_sum(index_base, 57'(index0)), 7'b0};
-      l3_addr1     <= {prefix_sum(index_base, 57'(index1)), 7'b0};
+      l3_addr0     <= index_addr0;
+      l3_addr1     <= index_addr1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!l3_load && index_take) begin
+      skid_key       <= index_key;
+      skid_tag       <= index_tag;
+      skid_table     <= index_table;
+      skid_enabled   <= index_enabled;
+      skid_hopscotch <= index_hopscotch;
+      skid_index0    <= index0;
+      skid_index1    <= index1;
+      skid_addr0     <= index_addr0;
+      skid_addr1     <= index_addr1;
     end
   end
 
