@@ -420,14 +420,18 @@ module hpe_issue (
   logic        external;
   logic        attach_open;
   logic [63:0] overflow_addr;
+  logic [63:0] overflow_addr_q;
+  logic        overflow_addr_ok;
+  logic        source_parked;
 
   // Order: second request, parked overflow read, internal lookup, external lookup
   assign attach_open = request_space && !second_valid && unpark_state == UNPARK_IDLE
                        && attach_allowed && hint_valid;
-  assign internal    = attach_open && overflow_count != '0;
+  assign internal    = attach_open && overflow_count != '0 && overflow_addr_ok;
   assign external    = attach_open && overflow_count == '0 && l3_valid && l3_enabled;
   assign allocate    = internal || external;
-  assign parked_push = request_space && !second_valid && unpark_state == UNPARK_READY;
+  assign parked_push = request_space && !second_valid && unpark_state == UNPARK_READY
+                       && overflow_addr_ok;
 
   assign overflow_pop = internal;
 
@@ -435,6 +439,24 @@ module hpe_issue (
   assign overflow_addr = base_addr + {25'b0, unpark_state == UNPARK_READY ? parked_index
                                                                           : overflow_index[0],
                                       7'b0};
+
+  // The overflow address is summed a cycle ahead of its request. It is good
+  // while its source (the parked read, or the queue's head) stays the same.
+  assign source_parked = unpark_state == UNPARK_READY;
+
+  always_ff @(posedge clk) begin
+    overflow_addr_q <= overflow_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      overflow_addr_ok <= 1'b0;
+    else if (source_parked)
+      overflow_addr_ok <= !parked_push;
+    else
+      overflow_addr_ok <= !(unpark_state == UNPARK_READ && unpark_done)
+                          && overflow_count != '0 && !overflow_pop;
+  end
 
   assign push = (request_space && second_valid) || parked_push || allocate;
 
@@ -445,12 +467,12 @@ module hpe_issue (
       push_context   = second_context;
       push_candidate = 1'b1;
     end else if (parked_push) begin
-      push_addr      = overflow_addr;
+      push_addr      = overflow_addr_q;
       push_context   = unpark_context;
       push_candidate = 1'b0;
       push_overflow  = 1'b1;
     end else if (internal) begin
-      push_addr      = overflow_addr;
+      push_addr      = overflow_addr_q;
       push_context   = hint;
       push_candidate = 1'b0;
       push_overflow  = 1'b1;

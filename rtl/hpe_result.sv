@@ -237,9 +237,28 @@ module hpe_result (
   // Disabled-table results
   // ===========================================================================
 
-  assign disabled_take  = !outcome_enqueue && !hold_valid
+  // A disabled-table result waits in a register of its own, so that the issue
+  // unit's ready does not depend on this cycle's reservations
+  logic        disabled_hold;
+  logic [15:0] disabled_hold_tag;
+
+  assign disabled_take  = disabled_hold && !outcome_enqueue && !hold_valid
                           && free_count > 3'(reserve) + 3'(held_take) + 3'(unpark_take);
-  assign disabled_ready = disabled_take;
+  assign disabled_ready = !disabled_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      disabled_hold <= 1'b0;
+    else if (disabled_valid && disabled_ready)
+      disabled_hold <= 1'b1;
+    else if (disabled_take)
+      disabled_hold <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (disabled_valid && disabled_ready)
+      disabled_hold_tag <= disabled_tag;
+  end
 
   // ===========================================================================
   // Queue: output register and three entries behind it
@@ -259,10 +278,10 @@ module hpe_result (
     else if (hold_valid)
       enqueue_word = hold_word;
     else
-      enqueue_word = pack(1'b0, 64'b0, 3'b0, 2'b0, STATUS_DISABLED, 32'b0, disabled_tag);
+      enqueue_word = pack(1'b0, 64'b0, 3'b0, 2'b0, STATUS_DISABLED, 32'b0, disabled_hold_tag);
   end
 
-  assign enqueue     = outcome_enqueue || hold_move || (disabled_valid && disabled_take);
+  assign enqueue     = outcome_enqueue || hold_move || disabled_take;
   assign deliver     = result_valid && result_ready;
   assign output_free = !result_valid || result_ready;
   assign fifo_pop    = output_free && fifo_count != '0;
@@ -312,7 +331,7 @@ module hpe_result (
       reserved <= '0;
     end else begin
       used     <= used + 3'(outcome_enqueue) + 3'(unpark_release_valid)
-                  + 3'(disabled_valid && disabled_take) - 3'(deliver);
+                  + 3'(disabled_take) - 3'(deliver);
       reserved <= reserved + 3'(reserve) + 3'(unpark_take)
                   - 3'(out_valid && released) - 3'(unpark_release_valid);
     end

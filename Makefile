@@ -1,0 +1,91 @@
+# =============================================================================
+# Makefile
+# Build, test and sign-off targets of Natrolite-HPE
+# =============================================================================
+
+SHELL   := /bin/bash
+ROOT    := $(abspath .)
+CONFIG  := signoff/natrolite_hpe.toml
+THREADS ?= 8
+
+include flow/flow.mk
+
+.DEFAULT_GOAL := help
+
+.PHONY: help
+help:
+	@echo "lint bench bench-sc4 mutants coverage model synth floorplan place check-floorplan early ci signoff"
+
+# =============================================================================
+# Function
+# =============================================================================
+
+RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS  = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+MACRO_MODELS = model/macros/fakeram7_64x256.v model/macros/fakeram_256x128.v
+
+.PHONY: lint
+lint:
+	verilator --lint-only -Wall -Wno-MULTITOP --top-module natrolite_hpe $(RTL_FILES) $(MACRO_MODELS)
+
+# The bench as sign-off runs it, on the RTL
+.PHONY: bench
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench -j $(THREADS)
+
+# The whole bench on a copy of the top with four slot comparators
+SC4_DIR = build/bench_sc4
+.PHONY: bench-sc4
+bench-sc4:
+	@mkdir -p $(SC4_DIR)
+	sed 's/parameter int SLOT_COMPARATORS *= *8/parameter int SLOT_COMPARATORS = 4/' rtl/natrolite_hpe.sv > $(SC4_DIR)/natrolite_hpe.sv
+	@grep -q 'SLOT_COMPARATORS = 4' $(SC4_DIR)/natrolite_hpe.sv || { echo "bench-sc4: parameter default not found"; exit 1; }
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module natrolite_hpe_tb -Mdir $(SC4_DIR)/obj -o bench \
+	  $(filter-out rtl/natrolite_hpe.sv,$(RTL_FILES)) $(SC4_DIR)/natrolite_hpe.sv $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(SC4_DIR)/build.log 2>&1
+	@fail=0; while read -r run; do \
+	  log=$(SC4_DIR)/$$(echo "$$run" | tr ' +=' '_.-').log; \
+	  timeout 300 $(SC4_DIR)/obj/bench $$run +slot_comparators=4 +period_ns=0.9259 > $$log 2>&1; \
+	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; fail=1; fi; \
+	done <<< "$(BENCH_RUNS)"; exit $$fail
+
+.PHONY: mutants coverage
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants -j $(THREADS)
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage -j $(THREADS)
+
+# =============================================================================
+# Protocol models (outside CI)
+# =============================================================================
+
+MODELS    = messages pipeline
+MODEL_DIR = build/model
+
+# rumur's checker needs 128-bit compare-and-swap, hence -mcx16
+.PHONY: model
+model:
+	@command -v rumur >/dev/null || { echo "model: rumur is not installed (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	@for name in $(MODELS); do \
+	  rumur --threads 4 protocol/$$name.m -o $(MODEL_DIR)/$$name.c || exit 1; \
+	  cc -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread || exit 1; \
+	  timeout 600 $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1; status=$$?; \
+	  grep -E "states|No error found|error" $(MODEL_DIR)/$$name.log | tail -3; \
+	  [ $$status -eq 0 ] && grep -q "No error found" $(MODEL_DIR)/$$name.log || { echo "model: $$name failed"; exit 1; }; \
+	done
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+.PHONY: early
+early: place
+	signoff run $(CONFIG) --early build/flow/place/natrolite_hpe.odb --out build/signoff/early -j $(THREADS)
+
+.PHONY: ci
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	$(MAKE) flow-ci
+	$(MAKE) check-floorplan
+	$(MAKE) early

@@ -1,0 +1,48 @@
+# ==============================================================================
+# natrolite_hpe.toml
+# Sign-off configuration of the Natrolite-HPE block
+# ==============================================================================
+
+include  = "signoff/natrolite_hpe.limits.toml"
+design   = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/1_synth.v"
+odb   = "build/flow/results/6_final.odb"
+gds   = "build/flow/results/6_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/natrolite_hpe.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/natrolite_hpe.shift.sdc"]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+# The kit ships no model of the 64x256 memory, and its 256x128 model ORs writes
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["model/macros/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["model/macros/fakeram_256x128.v"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after placement"
