@@ -67,13 +67,13 @@ module hpe_context #(
       r0_valid <= rsp_valid;
   end
 
+  // The beat registers load in every cycle and r0_valid qualifies them, so
+  // rsp_valid, a late input, drives no load enable of 523 flops
   always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      r0_last      <= rsp_last;
-      r0_context   <= rsp_context;
-      r0_candidate <= rsp_candidate;
-      r0_data      <= rsp_data;
-    end
+    r0_last      <= rsp_last;
+    r0_context   <= rsp_context;
+    r0_candidate <= rsp_candidate;
+    r0_data      <= rsp_data;
   end
 
   // ===========================================================================

@@ -153,8 +153,10 @@ module hpe_issue (
       skid_valid <= skid_valid || push;
   end
 
+  // An empty skid copies every pushed word, so its load enable does not wait
+  // for req_ready, a late input
   always_ff @(posedge clk) begin
-    if ((output_free && skid_valid) || (!output_free && !skid_valid)) begin
+    if (!skid_valid) begin
       skid_addr      <= push_addr;
       skid_context   <= push_context;
       skid_candidate <= push_candidate;
@@ -194,7 +196,9 @@ module hpe_issue (
 
   assign released      = out_side[8];
   assign held_follow   = out_valid && !out_final && !released;
-  assign held_take     = held_follow && overflow_free > 3'(reserve);
+  // A same-cycle R0 reservation is counted as made, so the take does not wait
+  // for the R0 decision
+  assign held_take     = held_follow && overflow_free >= 3'd2;
   assign overflow_push = (out_valid && !out_final && released) || held_take;
 
   always_ff @(posedge clk) begin

@@ -107,7 +107,9 @@ module hpe_result (
 
   assign released        = out_side[8];
   assign held_final      = out_valid && out_final && !released;
-  assign held_take       = held_final && free_count > 3'(reserve);
+  // Takes below count a same-cycle R0 reservation as made, so that they do not
+  // wait for the R0 decision, the longest logic of the response pipeline
+  assign held_take       = held_final && free_count >= 3'd2;
   assign outcome_enqueue = out_valid && out_final && (released || held_take);
 
   // ===========================================================================
@@ -171,7 +173,7 @@ module hpe_result (
 
   assign unpark_valid = unpark_state == UNPARK_WAIT;
   assign unpark_take  = unpark_state == UNPARK_IDLE && search_valid
-                        && free_count > 3'(reserve) + 3'(held_take);
+                        && free_count >= 3'd3;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -243,7 +245,7 @@ module hpe_result (
   logic [15:0] disabled_hold_tag;
 
   assign disabled_take  = disabled_hold && !outcome_enqueue && !hold_valid
-                          && free_count > 3'(reserve) + 3'(held_take) + 3'(unpark_take);
+                          && free_count > 3'd1 + 3'(held_take) + 3'(unpark_take);
   assign disabled_ready = !disabled_hold;
 
   always_ff @(posedge clk) begin
