@@ -23,7 +23,10 @@ module hpe_issue (
 
   // Table base for overflow addresses
   output logic [2:0]   base_table,
+  // Bits 6:0 of a table base are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  base_addr,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Disabled-table results
   output logic         disabled_valid,
@@ -439,27 +442,40 @@ module hpe_issue (
 
   assign overflow_pop = internal;
 
-  assign base_table    = unpark_state == UNPARK_READY ? parked_table : overflow_table[0];
-  assign overflow_addr = base_addr + {25'b0, unpark_state == UNPARK_READY ? parked_index
-                                                                          : overflow_index[0],
-                                      7'b0};
+  assign base_table = unpark_state == UNPARK_READY ? parked_table : overflow_table[0];
 
-  // The overflow address is summed a cycle ahead of its request. It is good
-  // while its source (the parked read, or the queue's head) stays the same.
+  // The overflow address takes two cycles ahead of its request: the table
+  // base is registered, then summed. It is good once its source (the parked
+  // read, or the queue's head) has held still for both.
+  logic [56:0] overflow_base_q;
+  logic [31:0] overflow_index_q;
+  logic        source_steady;
+  logic        source_steady_q;
+
   assign source_parked = unpark_state == UNPARK_READY;
+  assign source_steady = source_parked ? !parked_push
+                                       : !(unpark_state == UNPARK_READ && unpark_done)
+                                         && overflow_count != '0 && !overflow_pop;
+
+  always_ff @(posedge clk) begin
+    overflow_base_q  <= base_addr[63:7];
+    overflow_index_q <= source_parked ? parked_index : overflow_index[0];
+  end
+
+  assign overflow_addr = {overflow_base_q + {25'b0, overflow_index_q}, 7'b0};
 
   always_ff @(posedge clk) begin
     overflow_addr_q <= overflow_addr;
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
+      source_steady_q  <= 1'b0;
       overflow_addr_ok <= 1'b0;
-    else if (source_parked)
-      overflow_addr_ok <= !parked_push;
-    else
-      overflow_addr_ok <= !(unpark_state == UNPARK_READ && unpark_done)
-                          && overflow_count != '0 && !overflow_pop;
+    end else begin
+      source_steady_q  <= source_steady;
+      overflow_addr_ok <= source_steady && source_steady_q;
+    end
   end
 
   assign push = (request_space && second_valid) || parked_push || allocate;
