@@ -1,0 +1,151 @@
+# =============================================================================
+# flow.mk
+# Physical flow targets from synthesis to placement
+# =============================================================================
+
+HPE_ROOT             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+HPE_FLOW_VARIANT     ?= base
+HPE_SLOT_COMPARATORS ?= 8
+HPE_HDL_FRONTEND     ?= slang
+HPE_VERILOG_FILES    ?= $(sort $(wildcard $(HPE_ROOT)/rtl/*.sv))
+HPE_FLOW_THREADS     ?= 8
+FLOW_HOME            ?= /opt/orfs/flow
+
+ifeq ($(HPE_FLOW_VARIANT),base)
+FLOW_BUILD := $(HPE_ROOT)/build/flow
+else
+FLOW_BUILD := $(HPE_ROOT)/build/flow/$(HPE_FLOW_VARIANT)
+endif
+
+# -----------------------------------------------------------------------------
+# Kit views
+# -----------------------------------------------------------------------------
+
+ASAP7_DIR     := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR := $(ASAP7_DIR)/lib/NLDM
+
+HPE_LEF_FILES := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(ASAP7_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                 $(ASAP7_DIR)/lef/fakeram7_64x256.lef \
+                 $(ASAP7_DIR)/lef/fakeram_256x128.lef
+
+HPE_SLOW_LIB_FILES := $(sort $(foreach vt,LVT SLVT RVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                      $(ASAP7_LIB_DIR)/fakeram7_64x256.lib \
+                      $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+
+# Synthesis maps to LVT alone. SLVT is left to setup repair after placement,
+# which keeps it to the critical paths and within the specification's share.
+# RVT serves the instantiated clock gate and the port driver of the
+# constraints only. DFFHQx4 has no scan twin.
+HPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# After synthesis the scan flip-flops may be sized.
+HPE_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+export HPE_ROOT HPE_LEF_FILES HPE_SLOW_LIB_FILES HPE_DONT_USE HPE_PLACE_DONT_USE FLOW_BUILD
+
+# -----------------------------------------------------------------------------
+# Stage runner
+# -----------------------------------------------------------------------------
+
+# A stage runs only when the hash of its inputs differs from its stamp. The
+# inputs are files, the upstream stamp and the settings that the stage reads.
+HPE_SETTINGS := variant=$(HPE_FLOW_VARIANT) slots=$(HPE_SLOT_COMPARATORS) frontend=$(HPE_HDL_FRONTEND) dont_use=$(HPE_DONT_USE)
+
+# $(call hpe_stage,NAME,INPUT FILES,COMMAND[,STAGE SETTINGS])
+define hpe_stage
+	@mkdir -p $(FLOW_BUILD)/$(1) $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@hash=$$( { echo "$(HPE_SETTINGS) $(4)"; cat $(2); } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(FLOW_BUILD)/$(1)/stamp ] && [ "$$hash" = "$$(cat $(FLOW_BUILD)/$(1)/stamp)" ]; then \
+	  echo "$(1): up to date"; \
+	else \
+	  rm -f $(FLOW_BUILD)/$(1)/stamp; \
+	  echo "$(1): running"; \
+	  start=$$(date +%s); \
+	  ( $(3) ) > $(FLOW_BUILD)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/logs/$(1).log; exit 1; }; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$hash > $(FLOW_BUILD)/$(1)/stamp; \
+	fi
+endef
+
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(HPE_FLOW_THREADS)
+
+# -----------------------------------------------------------------------------
+# Synthesis (ORFS)
+# -----------------------------------------------------------------------------
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(HPE_ROOT)/flow/config.mk \
+            WORK_HOME=$(FLOW_BUILD)/orfs \
+            FLOW_VARIANT=$(HPE_FLOW_VARIANT) \
+            NUM_CORES=$(HPE_FLOW_THREADS) \
+            DONT_USE_CELLS="$(HPE_DONT_USE)" \
+            HPE_ROOT=$(HPE_ROOT) \
+            HPE_VERILOG_FILES="$(HPE_VERILOG_FILES)" \
+            HPE_SLOT_COMPARATORS=$(HPE_SLOT_COMPARATORS) \
+            HPE_HDL_FRONTEND=$(HPE_HDL_FRONTEND)
+
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/asap7/natrolite_hpe/$(HPE_FLOW_VARIANT)
+ORFS_REPORTS = $(FLOW_BUILD)/orfs/reports/asap7/natrolite_hpe/$(HPE_FLOW_VARIANT)
+
+SYNTH_INPUTS = $(HPE_VERILOG_FILES) $(HPE_ROOT)/flow/config.mk \
+               $(HPE_ROOT)/constraints/natrolite_hpe.flow.sdc
+
+.PHONY: synth
+synth:
+	$(call hpe_stage,synth,$(SYNTH_INPUTS), \
+	  rm -rf $(ORFS_RESULTS) && \
+	  $(ORFS_MAKE) do-yosys-canonicalize && \
+	  $(ORFS_MAKE) do-yosys && \
+	  cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth/natrolite_hpe.v && \
+	  cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt)
+
+# -----------------------------------------------------------------------------
+# Floorplan, power grid and scan flip-flops
+# -----------------------------------------------------------------------------
+
+FLOW_TCL  = $(HPE_ROOT)/flow/setup.tcl
+SDC_FILES = $(wildcard $(HPE_ROOT)/constraints/*.sdc)
+
+.PHONY: floorplan
+floorplan: synth
+	$(call hpe_stage,floorplan,$(FLOW_BUILD)/synth/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/floorplan.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/floorplan.tcl)
+	$(call hpe_stage,power,$(FLOW_BUILD)/floorplan/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/power_grid.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/power_grid.tcl)
+	$(call hpe_stage,scan,$(FLOW_BUILD)/power/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/scan_swap.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/scan_swap.tcl)
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+.PHONY: global-place
+global-place: floorplan
+	$(call hpe_stage,global_place,$(FLOW_BUILD)/scan/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/global_place.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/global_place.tcl,$(HPE_PLACE_DONT_USE))
+
+.PHONY: place
+place: global-place
+	$(call hpe_stage,place,$(FLOW_BUILD)/global_place/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/place.tcl $(HPE_ROOT)/flow/report_timing.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/place.tcl,$(HPE_PLACE_DONT_USE))
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+.PHONY: check-floorplan
+check-floorplan: place
+	HPE_CHECK_ODB=$(FLOW_BUILD)/place/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl
+
+# CI runs the flow through global placement and fails on an unconstrained
+# endpoint, an SDC name that matches nothing, an illegal macro or an
+# unconnected supply pin.
+.PHONY: flow-ci
+flow-ci: global-place
+	$(OPENROAD_RUN) $(HPE_ROOT)/flow/ci_checks.tcl

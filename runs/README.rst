@@ -1,0 +1,29 @@
+..
+   =============================================================================
+   README.rst
+   Table of flow and sign-off runs
+   =============================================================================
+
+####
+Runs
+####
+
+Each run below was made with the commands of the top-level Makefile at the
+commit named, on 8 threads. A run that decided something has a record of its
+own in this folder. Timing is at the SS corner with 5% OCV, 28 ps setup
+uncertainty and the macros' 10% derate, on placement parasitics, and rests on
+the macros' typical-only Liberty, so it is an estimate. Hold, overflow and
+DRC are not measured before the clock tree and routing, and read n/a.
+
+The table lists every run in order.
+
+======  ==========  =========  ============  ============  ======  ========  =====  ==============================
+Run     Commit      Stage      WNS (ps)      TNS (ns)      Hold    Overflow  DRC    Standard-cell area (um2)
+======  ==========  =========  ============  ============  ======  ========  =====  ==============================
+run-01  (note 1)    placed     -175.0        -438.0        n/a     n/a       n/a    10,434.6 (75,561 cells)
+run-02  4f42d19     placed     -231.4        -494.8        n/a     n/a       n/a    10,646.4 (77,231 cells)
+run-03  12d7b04     placed     -119.8        -229.6        n/a     n/a       n/a    10,684.1 (77,404 cells)
+======  ==========  =========  ============  ============  ======  ========  =====  ==============================
+
+Note 1: run-01 ran on the first complete RTL before it was committed. Its
+control units differ from 4f42d19 only in hpe_addr, which 4f42d19 changes.

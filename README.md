@@ -1,0 +1,66 @@
+<!--
+=============================================================================
+README.md
+Natrolite-HPE block overview and build entry points
+=============================================================================
+-->
+
+# Natrolite-HPE
+
+Natrolite-HPE is the remote hash-table probe engine of a key-value RDMA NIC.
+It takes a lookup (128-bit key, table ID, tag), hashes the key twice with
+seeded CRC-32C, reads the two candidate buckets through the NIC's transport
+engine, compares the key with all eight slots when both have arrived, follows
+up to three overflow buckets on a miss, and returns hit, item pointer and
+slot. It is one flat block, `natrolite_hpe`, in the ASAP7 PDK at 1.08 GHz,
+with 16 `fakeram7_64x256` bucket macros and two `fakeram_256x128` key and
+record macros.
+
+<img src="runs/images/placed.png" width="260" alt="placed layout">
+
+The design is **not signed off**. It is placed, not yet clocked or routed.
+The specification is `doc/specification.rst`, the port-level reference is
+`doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
+
+## Targets and results
+
+Each figure names the run that made it (`runs/`) and the commit it ran on.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock | 925.9 ps at SS with 28 ps setup uncertainty and 5% OCV | placed WNS (see runs table) | run-03, 12d7b04 |
+| Sustained lookup rate | at most 4.0 cycles per lookup | not measured yet (bench) | |
+| Response register to result port | at most 6 cycles | 5 cycles by construction, bench assertion pending | |
+| Cells | about 50,000 planned | 74,128 standard cells after synthesis | run-02, 4f42d19 |
+| SLVT share | at most 25% (plan: 15%) | 0.8% after placement | run-02, 4f42d19 |
+| Utilization | 52% on the routed design | 50.7% placed | run-02, 4f42d19 |
+| Outline | about 1.3:1, taller than wide | core 242.41 x 315.36 um (1.30) | run-02, 4f42d19 |
+| Static IR drop | 3% per rail | not analysed yet | |
+| Revision B | 1.125 GHz by timing ECO | not started | |
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the sign-off
+checks; only its SIGNOFF PASS verdict signs the block off), OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with its built-in slang reader,
+Verilator 5, KLayout, the ASAP7 PDK, and `rumur` (Debian package) for the
+protocol models.
+
+## Commands
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command of `.ci/run`: lock, design, bench and mutants through `signoff`, the flow through global placement with its checks, the floorplan check and the early sign-off run |
+| `make bench` | the bench on the RTL, as sign-off runs it |
+| `make bench-sc4` | the whole bench on a copy of the top with four slot comparators |
+| `make model` | the two protocol models (outside CI) |
+| `make synth floorplan place` | the physical flow stages, each saving its database under `build/flow/` |
+| `make check-floorplan` | the project's floorplan check on the placed database |
+| `make early` | `signoff run --early` on the placed database |
+
+`build/` may be a link to a cache folder. Stages rebuild when the content of
+their inputs changes.
+
+## Status
+
+Open items stand in `signoff/pending` and `tb/pending` with their figures.
