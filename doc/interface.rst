@@ -274,10 +274,8 @@ edge. The bound holds for a lookup that needs no overflow read and has no
 result ahead of it.
 
 Without overflow reads the engine sustains one lookup per four cycles, the four
-response beats of a lookup, while the 256 contexts last. A context is held for
-the round trip T plus two cycles, so the rate is one lookup per
-max(4, (T + 2) / 256) cycles. This is four cycles up to a round trip of 1,022
-cycles and 4.004 cycles at a constant 1,023.
+response beats of a lookup, while the 256 contexts last. The round trip up to
+which they last is derived in the Natrolite-HPE Specification, section 2.4.
 
 =========================
 6  Requests and responses
@@ -422,11 +420,18 @@ address or resource is listed below.
 | key and record write queue against | Reads go first and the writes wait in the write queue.      |
 | R2 reads                           |                                                             |
 +------------------------------------+-------------------------------------------------------------+
-| record writes of new lookups       | New lookups' writes go first, and no new lookup is          |
-| against parking writes             | presented while a parking write waits.                      |
+| attach writes against park writes  | Attach writes go first. No new context is attached while    |
+| and parked-word reads              | the write queue is full, a park write waits or a parked     |
+|                                    | word waits to be read, and park writes go ahead of          |
+|                                    | parked-word reads.                                          |
 +------------------------------------+-------------------------------------------------------------+
-| parked results against the result  | A parked result leaves through the result queue before its  |
-| queue                              | context is freed. The order among results is free.          |
+| held outcomes against the result   | A held outcome takes a queue entry only while two are free, |
+| and overflow queues                | so that a join's reservation in the same cycle still finds  |
+|                                    | one. Otherwise it is parked.                                |
++------------------------------------+-------------------------------------------------------------+
+| parked results against the result  | A parked result is read back only while three entries are   |
+| queue                              | free, and leaves through the result queue before its        |
+|                                    | context is freed. The order among results is free.          |
 +------------------------------------+-------------------------------------------------------------+
 | overflow reads after early         | Each waits in the overflow-queue entry that its join        |
 | releases while ``req_ready`` is    | reserved at R0, and is issued when the port takes it.       |
@@ -459,27 +464,46 @@ address or resource is listed below.
 | seen                               |                                                             |
 +------------------------------------+-------------------------------------------------------------+
 
-The control queues that decide these outcomes, and their depths, are listed
-below. Each depth is set so that the queue cannot overflow.
+The control queues that decide these outcomes are listed below with their
+depths in the RTL and the reason that each cannot overflow.
 
-+-------------+-------------------+---------------------------------------+------------------------+
-| Queue       | Unit              | Holds                                 | Depth                  |
-+=============+===================+=======================================+========================+
-| lookup      | ``hpe_issue``     | lookups from L3 waiting for a context | to be entered from the |
-| queue       |                   |                                       | RTL                    |
-+-------------+-------------------+---------------------------------------+------------------------+
-| write queue | ``hpe_key_store`` | key and record writes of attached     | to be entered from the |
-|             |                   | contexts                              | RTL                    |
-+-------------+-------------------+---------------------------------------+------------------------+
-| result      | ``hpe_result``    | results with an entry reserved at R0  | to be entered from the |
-| queue       |                   |                                       | RTL                    |
-+-------------+-------------------+---------------------------------------+------------------------+
-| overflow    | ``hpe_issue``     | overflow reads with an entry reserved | to be entered from the |
-| queue       |                   | at R0, one for every join in flight   | RTL                    |
-+-------------+-------------------+---------------------------------------+------------------------+
-| parking     | ``hpe_key_store`` | parking writes already queued         | to be entered from the |
-| queue       |                   |                                       | RTL                    |
-+-------------+-------------------+---------------------------------------+------------------------+
++--------------+-------------------+-------+------------------------------------------------------+
+| Queue        | Unit              | Depth | Bound                                                |
++==============+===================+=======+======================================================+
+| L3 and its   | ``hpe_addr``      | 2     | Lookups waiting for a context. The lookup pipeline   |
+| skid         |                   |       | is elastic, so a full L3 stops the stages behind it  |
+| register     |                   |       | and ``lookup_ready`` falls.                          |
++--------------+-------------------+-------+------------------------------------------------------+
+| request      | ``hpe_issue``     | 2     | The ``req_`` register and one skid entry. A context  |
+| queue        |                   |       | is attached and a request pushed only while the skid |
+|              |                   |       | entry is empty.                                      |
++--------------+-------------------+-------+------------------------------------------------------+
+| write queue  | ``hpe_key_store`` | 2     | Key and record writes of attached contexts. No       |
+|              |                   |       | context is attached while the queue is full.         |
++--------------+-------------------+-------+------------------------------------------------------+
+| park queue   | ``hpe_key_store`` | 4     | Record writes of parked outcomes, at most one per    |
+|              |                   |       | join and so one per two cycles. Join reads leave the |
+|              |                   |       | record memory free at least every second cycle and   |
+|              |                   |       | at most two attach writes go ahead, so at most three |
+|              |                   |       | writes wait.                                         |
++--------------+-------------------+-------+------------------------------------------------------+
+| result queue | ``hpe_result``    | 4     | The result register and three entries. An entry is   |
+|              |                   |       | reserved at R0 or when a parked result is read back, |
+|              |                   |       | and a held or disabled-table result is taken only    |
+|              |                   |       | while enough entries stay free for the reservations. |
++--------------+-------------------+-------+------------------------------------------------------+
+| overflow     | ``hpe_issue``     | 4     | Internal lookups for overflow reads. Every entry is  |
+| queue        |                   |       | reserved at R0 or checked free before a held         |
+|              |                   |       | outcome is taken, and otherwise the read is parked.  |
++--------------+-------------------+-------+------------------------------------------------------+
+| pending maps | ``hpe_result``,   | 256   | One bit per context, and a context holds at most one |
+|              | ``hpe_issue``     |       | parked word at a time.                               |
++--------------+-------------------+-------+------------------------------------------------------+
+| disabled-    | ``hpe_result``    | 1     | A disabled-table result. L3 is held while the        |
+| table        |                   |       | register is full.                                    |
+| result       |                   |       |                                                      |
+| register     |                   |       |                                                      |
++--------------+-------------------+-------+------------------------------------------------------+
 
 =====================
 10  Integration notes

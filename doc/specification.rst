@@ -28,12 +28,12 @@ Item                Value
 ==================  ================================================================================
 Core clock ``clk``  1.08 GHz (925.9 ps)
 APB clock ``pclk``  100 MHz, asynchronous to ``clk``
-Standard cells      about 50,000 (estimate)
+Standard cells      about 74,000 at synthesis (section 4)
 SRAM macros         16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
 Contexts            256
 Throughput          one lookup per 4 cycles without overflow reads (section 2.4)
 Latency             5 cycles from the response register to the result register, 6 with 4 comparators
-Core outline        about 229 by 298 um at 52% utilization (section 8)
+Core outline        242.41 by 315.36 um for 52% utilization (section 8.1)
 Routing layers      signals on M1 to M7, power grid on M8 and M9
 ==================  ================================================================================
 
@@ -90,35 +90,43 @@ the third misses and its pointer is not zero, the result is a miss with status
 2.4  Contexts and throughput
 ----------------------------
 
-A lookup holds one of the 256 contexts from the cycle in which its first
-request is presented until the cycle in which the first beat of its last bucket
-is in the response register (R0). The context can be attached again in the
-next cycle. The round trip T is counted from a request's acceptance to its
-first beat on ``rsp_``, and is at least 8 cycles. With the two requests
-accepted in consecutive cycles and the beat held one cycle in R0, a context's
-life is T + 2 cycles.
+A lookup holds one of the 256 contexts from its attach, the cycle in which its
+first request is loaded into the request register, until the first beat of its
+last bucket is in the response register (R0). The context can be attached
+again in the next cycle. The round trip T is counted from a request's
+acceptance to its first beat on ``rsp_``, and is at least 8 cycles.
+
+With ``req_ready`` high, the life of a context from attach to the next attach
+is T + 4 cycles. One cycle presents the first request and one more the second,
+the second request's round trip follows, its first beat spends one cycle in R0,
+and the context is attached again in the next cycle. Counted from the second
+request's acceptance, as the plan counted it, this is T + 2 cycles. The life
+is a design figure and not one of the specification's limits.
 
 The response port carries four beats per lookup, so it limits the rate to one
-lookup per four cycles. The contexts limit it to 256 lookups per T + 2 cycles.
+lookup per four cycles. The contexts limit it to 256 lookups per T + 4 cycles.
 The sustained rate without overflow reads is therefore
-max(4, (T + 2) / 256) cycles per lookup, as tabulated below.
+max(4, (T + 4) / 256) cycles per lookup, as tabulated below.
 
 +---------------------+----------------------+--------------------------+--------------------------+
 | Round trip T        | Context life         | Limit by contexts        | Rate (cycles per lookup) |
 | (cycles)            | (cycles)             | (cycles per lookup)      |                          |
 +=====================+======================+==========================+==========================+
-| 8                   | 10                   | 0.039                    | 4.000                    |
+| 8                   | 12                   | 0.047                    | 4.000                    |
 +---------------------+----------------------+--------------------------+--------------------------+
-| 1,000               | 1,002                | 3.914                    | 4.000                    |
+| 1,000               | 1,004                | 3.922                    | 4.000                    |
 +---------------------+----------------------+--------------------------+--------------------------+
-| 1,022               | 1,024                | 4.000                    | 4.000                    |
+| 1,020               | 1,024                | 4.000                    | 4.000                    |
 +---------------------+----------------------+--------------------------+--------------------------+
-| 1,023               | 1,025                | 4.004                    | 4.004                    |
+| 1,023               | 1,027                | 4.012                    | 4.012                    |
 +---------------------+----------------------+--------------------------+--------------------------+
 
-The rate of one lookup per four cycles holds up to a round trip of 1,022
-cycles. At 1,023 cycles it is 4.004 cycles per lookup, 0.1% short of the
-specification's bound for round trips under 1,024 cycles.
+The rate of one lookup per four cycles holds up to a round trip of 1,020
+cycles. At a constant 1,023 cycles it is 256 lookups per 1,027 cycles, one
+lookup per 4.012 cycles, where the plan gave 4.004. The control smoke runs of
+commit 4f42d19 measured 4.015 at that round trip. The specification's goal is
+the rate of the sustained workload run (``test=workload``, round trips of 8 to
+1,000 cycles), which the contexts do not limit.
 
 The other resources have room to spare. A lookup takes two request cycles, one
 join (a join can start every second cycle), three bucket memory accesses (two
@@ -127,32 +135,31 @@ writes and one read) and one key and record write and read.
 A context is released this early only when the join reserves at R0 an entry in
 the result queue and an entry in the overflow queue. The result, or the
 overflow read that follows a miss, then has a place to wait after the context
-is gone. Without both reservations the context is held until its result or its
-overflow request has left.
+is gone. Without both reservations the context is held until its outcome has
+found a queue entry or has been parked.
 
 2.5  Stalls and parking
 -----------------------
 
 ``rsp_`` is never refused, and no queue can overflow whatever ``result_ready``
 and ``req_ready`` do. When ``result_ready`` stays low, results fill the result
-queue and later joins cannot reserve an entry, so their contexts are held. A
-result of a held context that the queue cannot take is parked in the context's
-record, with a bit in a 256-bit pending map. A parked result leaves through the
-result queue before its context is freed.
+queue and later joins cannot reserve an entry, so their contexts are held. The
+outcome of a held context goes into the result queue, or for a miss with an
+overflow pointer into the overflow queue, when the queue has room, and the
+context is then released. Otherwise it is parked in the context's record, with
+a bit in a 256-bit pending map.
 
-When ``req_ready`` stays low, requests wait in ``hpe_issue``. An overflow read
-after an early release re-enters ``hpe_issue`` as an internal lookup, carrying
-key, tag, table, hop count and the overflow bucket's index. It attaches a new
-context ahead of external lookups, and its overflow-queue entry was reserved at
-R0. A held context continues its chain in place, and an overflow read of a held
-context that the request port cannot take is parked in its record like a
-result. When no context is free, ``lookup_ready`` falls.
+A parked result is read back when the result queue has room, and leaves
+through it before its context is freed. A parked overflow read keeps its
+context, and the read is requested on that context when the record has been
+read back. An overflow read after an early release re-enters ``hpe_issue``
+from the overflow queue as an internal lookup, carrying key, tag, table, hop
+count and the overflow bucket's index. It attaches a new context ahead of
+external lookups. When no context is free, ``lookup_ready`` falls.
 
-The record memory has a single port. R2 reads of the join take it first, the
-record writes of new lookups second and parking writes last. No new lookup is
-presented while a parking write waits, and the parking queue holds the writes
-already queued. The depths of the control queues are given in the interface
-document.
+The key and record memories have a single port each and take one access per
+cycle, in the order given in section 13.2. The depths of the control queues
+are given in the interface document.
 
 2.6  Disabled tables and stray beats
 ------------------------------------
@@ -217,55 +224,60 @@ section 5.3.
 4  Units
 ========
 
-Each unit is a module in its own file. The table gives each unit's job and its
-first size estimate in cells. The last column is entered from the first
-synthesis, whose figures then replace the estimates.
+Each unit is a module in its own file. The table gives each unit's job, its
+first estimate in cells and its size at synthesis. The synthesized figures are
+from run-03 (commit 12d7b04) with eight comparators, counted by instance in
+the floorplan stage. ``hpe_hash`` is instantiated inside ``hpe_addr`` and is
+counted with it. The SRAM wrappers, clock gates and ``hpe_sync`` instances are
+counted in the units that hold them, and the 18 macros are not counted.
 
 +----------------------+---------------------------------------------------+----------+------------+
-| Unit                 | Job                                               | Estimate | First      |
-|                      |                                                   |          | synthesis  |
+| Unit                 | Job                                               | Estimate | Synthesis  |
 +======================+===================================================+==========+============+
-| ``hpe_hash``         | two seeded CRC-32C hashes of the key in two       | 6,000    | not yet    |
-|                      | stages                                            |          | run        |
+| ``hpe_addr`` with    | lookup register, descriptor select, two seeded    | 8,500    | 12,262     |
+| ``hpe_hash``         | CRC-32C hashes in two stages, bucket indexes and  |          |            |
+|                      | addresses, L3 skid register                       |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_addr``         | lookup register, descriptor select, bucket        | 2,500    | not yet    |
-|                      | indexes and addresses                             |          | run        |
+| ``hpe_issue``        | free map and allocation, overflow queue, parked   | 5,000    | 10,435     |
+|                      | overflow reads, request queue, ``req_`` port      |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_issue``        | context allocation, record write, request queue,  | 5,000    | not yet    |
-|                      | overflow requests, ``req_`` port                  |          | run        |
+| ``hpe_context``      | response register, expected-read and overflow     | 4,000    | 7,791      |
+|                      | flags of 256 contexts, release decision, drain    |          |            |
+|                      | window                                            |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_context``      | arrived flag, outstanding reads, hop count and    | 4,000    | not yet    |
-|                      | state of 256 contexts                             |          | run        |
+| ``hpe_bucket_store`` | 16 bucket macros, bank command and write data     | 9,000    | 12,474     |
+|                      | registers, gather mux                             |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_bucket_store`` | 16 bucket macros, bank command and write data     | 9,000    | not yet    |
-|                      | registers, gather mux                             |          | run        |
+| ``hpe_key_store``    | key and record memories, write and park queues,   | 1,500    | 8,240      |
+|                      | access order                                      |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_key_store``    | key and record memories and their arbitration     | 1,500    | not yet    |
-|                      |                                                   |          | run        |
+| ``hpe_join``         | key comparators, match select, overflow decision  | 7,000    | 9,390      |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_join``         | key comparators, match select, overflow decision  | 7,000    | not yet    |
-|                      |                                                   |          | run        |
+| ``hpe_result``       | result queue, disabled-table result register,     | 2,500    | 5,333      |
+|                      | parked results, ``result_`` port                  |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_result``       | result queue, parked results, result register,    | 2,500    | not yet    |
-|                      | ``result_`` port                                  |          | run        |
+| ``hpe_regs``         | table descriptors, counters, core side of the APB | 4,000    | 8,067      |
+|                      | crossing                                          |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_regs``         | table descriptors, counters, core side of the APB | 4,000    | not yet    |
-|                      | crossing                                          |          | run        |
+| ``hpe_apb``          | APB slave and the APB side of the crossing        | 600      | 370        |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_apb``          | APB slave and the APB side of the crossing        | 600      | not yet    |
-|                      |                                                   |          | run        |
+| ``hpe_reset_sync``   | the two reset synchronizers                       |          | 20         |
 +----------------------+---------------------------------------------------+----------+------------+
-| wrappers             | ``hpe_sram_64x256``, ``hpe_sram_256x128``,        |          | not yet    |
-|                      | ``hpe_clock_gate``, ``hpe_sync``,                 |          | run        |
-|                      | ``hpe_reset_sync``                                |          |            |
+| ``natrolite_hpe``    | top-level cells                                   |          | 22         |
 +----------------------+---------------------------------------------------+----------+------------+
-| total                |                                                   | 42,100   | not yet    |
-|                      |                                                   |          | run        |
+| total                |                                                   | 42,100   | 74,404     |
 +----------------------+---------------------------------------------------+----------+------------+
 
-Clock tree buffers, scan flip-flops and hold repair are expected to bring the
-total to about 50,000 cells. With ``SLOT_COMPARATORS`` = 4 the join compares the
-eight slots in two passes and keeps four comparators instead of eight.
+The design is therefore about 74,000 standard cells at synthesis (9,409 um2),
+against the plan's 42,100 at synthesis and about 50,000 after clock tree and
+repair, and the synthesized figure replaces the planned size. The earlier
+synthesis of run-02 (commit 4f42d19) gave 74,128 cells. With
+``SLOT_COMPARATORS`` = 4 the same RTL gives 76,586 cells, because the join's
+select register and second pass (11,848 cells against 9,390) outweigh the four
+comparators saved, so the default stays at eight. Placement adds buffers and
+taps, which give 77,404 cells in run-03, and the clock tree and hold repair
+are still to be added. The specification's limit of 100,000 cells is
+unchanged.
 
 ============
 5  Pipelines
@@ -284,12 +296,20 @@ Stage  Unit           Work
 L0     ``hpe_addr``   lookup register, descriptor select
 L1     ``hpe_hash``   first half of both CRC-32C trees
 L2     ``hpe_hash``   second half of both CRC-32C trees
-L3     ``hpe_addr``   bucket indexes and 64-bit addresses
+index  ``hpe_addr``   bucket indexes, with the successor's increment
+L3     ``hpe_addr``   64-bit addresses, with a skid register behind
 L4     ``hpe_issue``  context allocation, key and record write, the two requests
 =====  =============  ==========================================================
 
+``lookup_ready`` is a flip-flop, set only when L0 is sure to be empty in the
+next cycle, so a lookup is taken at most every second cycle. The index register
+exists because the successor's increment and the address sum do not fit one
+cycle together. L3 takes a word only while its skid register is empty, so the
+issue unit's ready ends at L3 and does not reach back into the hash stages.
+
 Internal lookups for overflow reads join at L4 ahead of external lookups. Their
-address is formed there from the table's base and the overflow index.
+address is formed from the table's base and the overflow index over two cycles
+ahead of the request (section 13.4).
 
 5.2  Response pipeline
 ----------------------
@@ -358,7 +378,8 @@ The pipeline relies on the following rules.
   join is still in R1 to R5. The new owner's key and record writes wait in the
   write queue until after the old owner's R2 reads, and the new owner's
   responses cannot arrive before the 8-cycle minimum round trip.
-- R0's key and record reads have priority over the writes in the R1 slot.
+- R0's key and record reads have priority over every write in the R1 slot
+  (section 13.2).
 
 ===========
 6  Memories
@@ -401,8 +422,28 @@ Bits    Field
 22:21   hop number of an overflow read (1 to 3)
 54:23   index0, or the overflow bucket's index for an overflow read
 86:55   index1
-127:87  parked result or parked overflow read
+127:87  zero
 ======  ===========================================================
+
+A parked overflow read rewrites the record in the same layout, with the
+overflow bit set, the next hop number and the next bucket's index in index0. A
+parked result rewrites it in the layout below, which keeps tag, hops and
+bucket index where the record keeps tag, hops and index0. Parking never
+writes the key memory.
+
+=======  ================
+Bits     Parked result
+=======  ================
+15:0     tag
+20:16    zero
+22:21    hops
+54:23    bucket index
+118:55   item pointer
+119      hit
+122:120  slot
+124:123  status
+127:125  zero
+=======  ================
 
 ===========================
 7  Clocks, modes and resets
@@ -547,6 +588,22 @@ outline taken                                     229 by 298 um, aspect 1.30, 52
 The height fits two bank rows of two macros each (4 x 46.8 = 187.2 um) and a
 middle band of 110.8 um for the join, the I/O logic and the keep-out.
 
+The outline was redone from the synthesized netlist of run-02 (commit
+4f42d19), with the same rules, as listed below. The cell area grows by the
+scan flip-flops and by 15% for taps, clock tree and repair. The regions of
+section 8.2 are given on the first outline, and the floorplan script places
+them by the same rules on the outline taken, with the bank rows 10 um in from
+the east core edge.
+
+================================================  =================================================
+Item                                              Value
+================================================  =================================================
+standard cells at synthesis                       9,347 um2 (74,128 cells, run-02)
+outline taken                                     core 242.41 by 315.36 um, aspect 1.30
+die                                               244.57 by 317.52 um, four rows (1.08 um) of margin
+utilization after placement                       50.7% (run-02)
+================================================  =================================================
+
 8.2  Regions
 ------------
 
@@ -680,8 +737,8 @@ specification's and the others follow from this design.
 | SLVT share                             | at most 25% of cells, held to 15% at 1.08 GHz to leave  |
 |                                        | room for revision B                                     |
 +----------------------------------------+---------------------------------------------------------+
-| context life                           | round trip plus 2 cycles (one lookup per 4.004 cycles   |
-|                                        | at a constant 1,023)                                    |
+| context life                           | round trip plus 4 cycles from attach to attach (one     |
+|                                        | lookup per 4.012 cycles at a constant 1,023)            |
 +----------------------------------------+---------------------------------------------------------+
 | endpoints with less than 37 ps of      | few enough for the revision B ECO to touch at most 4%   |
 | setup slack at 1.08 GHz                | of instances                                            |
@@ -729,8 +786,162 @@ WNS, TNS and count of touched instances are recorded.
 13  Protocol model findings
 ===========================
 
-The findings of the protocol models, and the decisions they fixed, are entered
-here when the models have run.
+13.1  Models
+------------
+
+The context protocol and the response pipeline are checked by two Murphi
+models, run by ``make model`` with rumur. Each prints "No error found." when
+every property holds. The message model (``protocol/messages.m``) treats
+lookups, attaches, requests, buckets returned in any order, join outcomes,
+overflow reads on a new or a held context, parking, results, releases, a core
+reset with stale reads, the drain window and stray beats as atomic messages.
+The pipeline model (``protocol/pipeline.m``) fires one rule per ``clk`` cycle
+and chooses the inputs freely in each cycle (lookup offered, ``req_ready``,
+``result_ready``, which outstanding read is answered, join outcome). A beat 0
+can come 9 cycles after the attach while the attach write is still queued,
+and at any time once it has landed, which covers every legal round trip.
+
+The properties that each model checks are listed below. Deadlock is checked in
+both, and liveness means that from every reachable state, with resets
+stopped, all lookups can still be answered.
+
++-----------+--------------------------------------------------------------------------------------+
+| Model     | Properties                                                                           |
++===========+======================================================================================+
+| messages  | One owner per context. No bucket for a context or candidate that is not waiting,     |
+|           | outside the drain window. Every bucket and record joined belongs to the same lookup  |
+|           | and hop. Every result carries its own lookup's tag, hop count and status, and every  |
+|           | lookup gets exactly one result. No queue overflows. Reservations equal the released  |
+|           | joins in flight. Liveness.                                                           |
++-----------+--------------------------------------------------------------------------------------+
+| pipeline  | The flag test and update take one cycle, so two buckets on consecutive beats join    |
+|           | exactly once, and a beat 1 is taken only after its beat 0. Bucket memory writes come |
+|           | before reads in R1 order. Every join read finds its own owner's key and record, in   |
+|           | the right format and for the right hop. A park write comes before the read of the    |
+|           | parked word, and an old owner's read before the new owner's write. The free map and  |
+|           | the allocation hint hold exactly the free contexts. Reservations, no queue overflow  |
+|           | and liveness as in the message model.                                                |
++-----------+--------------------------------------------------------------------------------------+
+
+Both models find no error at the sizes below. The result and overflow queues
+are one entry deep, so the full-queue cases that decide holding and parking
+are reached often. The run times are on 4 threads.
+
++-----------+---------------------------------------------+-----------+-------------+--------------+
+| Model     | Size                                        | States    | Rules fired | Time         |
++===========+=============================================+===========+=============+==============+
+| messages  | 2 contexts, 3 tags, result, overflow and    | 2,025,354 | 12.8 M      | 68 s         |
+|           | lookup queues of 1, 2 joins in flight, 4    |           |             |              |
+|           | transport slots, 3 hops                     |           |             |              |
++-----------+---------------------------------------------+-----------+-------------+--------------+
+| pipeline  | 2 contexts, result, overflow and lookup     | 502,299   | 2.78 M      | 37 s         |
+|           | queues of 1, write queue 2, park queue 4, 4 |           |             |              |
+|           | transport slots, 1 hop                      |           |             |              |
++-----------+---------------------------------------------+-----------+-------------+--------------+
+
+The pipeline model with 3 contexts did not finish within 10 minutes (over
+24.6 M states), so it stays at 2. The message model leaves out cycle timing,
+the bucket, key and record memories, the hit and miss contents (an outcome is
+the number of overflow pointers followed, 0 to 3, or the hop limit), disabled
+tables, APB and ``presetn``. The pipeline model leaves out more than 2
+contexts, more than one hop, data contents, the request skid entry, disabled
+tables, resets, APB and the four-comparator join, whose extra stage changes
+only the cycle of the outcome. Those parts are left to the testbench.
+
+13.2  Decisions
+---------------
+
+The RTL follows the rules below, which the models fixed.
+
+- A join releases its context at R0 only when it can reserve both a
+  result-queue entry and an overflow-queue entry. Both reservations are
+  returned at the outcome, where the one used becomes a queue entry and the
+  other is freed. A released context goes straight into the allocation hint
+  and can be attached in the next cycle.
+- The outcome of a held context goes into a free entry of the result queue or
+  the overflow queue, and the context is then released. With no free entry a
+  final outcome is parked as a result, and an overflow read is parked on the
+  held context.
+- The key and record memories take one access per cycle in this order: the
+  join read decided at R0, the attach write, the park write, the parked-result
+  read and the parked-overflow read.
+- No context is attached while the write queue is full, while a park write
+  waits, or while a parked word waits to be read or is being read.
+- A disabled-table result enters the result queue last, and only into a free
+  entry.
+
+An attach write therefore lands at least 10 cycles before its own join read,
+and a park write always lands before the read of the parked word. The attach
+block keeps the park queue bounded (interface document, section 9).
+
+13.3  Counterexamples
+---------------------
+
+Weaker forms of these rules gave the counterexamples below. Each is covered by
+a bench run.
+
++-----------+---------------------------------+-----------------------------+------------------------+
+| Case      | Rule broken                     | Failure                     | Run                    |
++===========+=================================+=============================+========================+
+| M1, P-A   | release with a result-queue     | the overflow queue          | ``test=stall``, case   |
+|           | reservation alone               | overflows                   | (a)                    |
++-----------+---------------------------------+-----------------------------+------------------------+
+| M2        | drain window shorter than the   | a stale bucket joins a new  | ``test=reset_core``,   |
+|           | transport engine's answer time  | lookup                      | ``test=reset_min``     |
++-----------+---------------------------------+-----------------------------+------------------------+
+| P-F       | parked-result read allowed      | the read returns the old    | ``test=stall``, long   |
+|           | ahead of its park write         | record                      | result stall           |
++-----------+---------------------------------+-----------------------------+------------------------+
+| P-G       | attach writes below park        | a join reads the previous   | ``test=stall``, case   |
+|           | writes, no attach block         | owner's key                 | (c)                    |
++-----------+---------------------------------+-----------------------------+------------------------+
+
+M cases come from the message model and P cases from the pipeline model.
+
+13.4  Changes for timing
+------------------------
+
+The placed runs after the models showed control paths that did not meet the
+clock, and the changes below were made to the RTL. Each is a conservative form
+of a rule that the pipeline model checked. The first three only park more
+often or take a queue entry or issue a request later, and never act earlier
+than the rule allows. The last two change which flip-flops load, but not the
+cycle in which a word moves. The model's results therefore still cover them.
+The control smoke runs passed unchanged after commits 12d7b04 and 600c8ba.
+
++-----------------------------------------+-----------------------------------------+--------------+
+| Change                                  | Reason                                  | Commit, run  |
++=========================================+=========================================+==============+
+| A held outcome is taken into the result | The R0 flag test and release decision   | 600c8ba,     |
+| or overflow queue only with two free    | (520 ps at SS) fed both queues' takes   | run-03       |
+| entries, and a parked-result read only  | and through them the free map.          | (-119.8 ps)  |
+| with three, because a same-cycle R0     |                                         |              |
+| reservation is counted as made.         |                                         |              |
++-----------------------------------------+-----------------------------------------+--------------+
+| A disabled-table result waits in a      | The R0 decision reached the issue       | 12d7b04,     |
+| holding register of its own, so the     | unit's ready and the L3 load enable     | run-02       |
+| issue unit's ready is a flip-flop.      | through the result queue's              | (-231.4 ps)  |
+|                                         | reservation.                            |              |
++-----------------------------------------+-----------------------------------------+--------------+
+| The overflow address is formed over two | The table-base mux, a long wire to the  | 12d7b04,     |
+| cycles, the registered table base and   | descriptor registers and a 57-bit sum   | run-02       |
+| then the sum, and is used only once its | did not fit one cycle.                  | (-122.7 ps), |
+| source has held still for both.         |                                         | 6214ce0,     |
+|                                         |                                         | run-03       |
+|                                         |                                         | (-32.0 ps)   |
++-----------------------------------------+-----------------------------------------+--------------+
+| The response register loads in every    | ``rsp_valid``, a late input, drove the  | 600c8ba,     |
+| cycle, qualified by ``r0_valid``.       | load enable of 523 flip-flops.          | run-03       |
+|                                         |                                         | (-18.3 ps)   |
++-----------------------------------------+-----------------------------------------+--------------+
+| The request skid register copies every  | ``req_ready``, a late input, reached    | 600c8ba,     |
+| pushed word while it is empty.          | the skid register's load enable.        | run-03       |
+|                                         |                                         | (-35.6 ps)   |
++-----------------------------------------+-----------------------------------------+--------------+
+
+The slack figures are the worst of each path group before the change, at SS on
+placement parasitics, and rest on the macros' estimated timing. The effect of
+the changes of 600c8ba and 6214ce0 has not yet been measured by a placed run.
 
 =====================
 14  Verification plan
@@ -742,47 +953,57 @@ here when the models have run.
 The self-checking top-level testbench is written from this specification and
 the interface document. A reference model computes each expected result from
 the same table image that the bench's transport model serves, and results are
-matched by tag. All runs also check, at the ports, the result latency of
+matched by tag. Every run also checks, at the ports, the result latency of
 section 5.2, the stability of valid/ready payloads, that each request address
-is a bucket of the lookup's table, and the number of requests per context. The
-runs are listed below.
+is a bucket of the lookup's table, one outstanding read per context and
+candidate, and the ready and valid outputs during a core reset and the drain
+window. Every run ends by reading all counters and comparing them exactly. A
+run is selected by the plusarg ``+test=NAME``, and the runs are listed below.
 
-+----------------------------+---------------------------------------------------------------------+
-| Run                        | Contents                                                            |
-+============================+=====================================================================+
-| ``test=workload``          | Sustained lookups on cuckoo and hopscotch tables, round trips from  |
-|                            | 8 to 1,000 cycles, results taken at once. Reports ``FIGURE          |
-|                            | cycles_per_lookup`` and gives the activity for power.               |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=rt1023``            | Constant round trip of 1,023 cycles. Reports ``FIGURE               |
-|                            | rt1023_cycles_per_lookup``.                                         |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=directed_join``     | Two buckets of one context on consecutive beats, interleaved        |
-|                            | contexts, a context reallocated in the cycle after its release.     |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=directed_overflow`` | Chains of one to three reads, the hop limit, hopscotch keys in      |
-|                            | overflow buckets 1, 2 and 3.                                        |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=directed_stall``    | Long ``req_ready`` and ``result_ready`` stalls with parking.        |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=directed_errors``   | Stray beats, a disabled table, all registers and counters, unmapped |
-|                            | addresses and writes to read-only registers.                        |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=reset_alone``       | Each reset alone in mid-traffic, and an access in the first cycle   |
-|                            | after each reset ends.                                              |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=reset_length``      | Resets at their minimum length, alone and together, from a random   |
-|                            | start, swept across an APB crossing, and all registers read after   |
-|                            | reset.                                                              |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=reset_drain``       | A core reset with responses during and after the drain window.      |
-+----------------------------+---------------------------------------------------------------------+
-| ``test=review_cases``      | The three cases of the second review of the plan (DR-10 to DR-12 of |
-|                            | the Natrolite-HPE Design Review).                                   |
-+----------------------------+---------------------------------------------------------------------+
++----------------------+---------------------------------------------------------------------------+
+| Run                  | Contents                                                                  |
++======================+===========================================================================+
+| ``test=workload``    | Sustained lookups on a cuckoo and a hopscotch table, round trips of 8 to  |
+|                      | 1,000 cycles, results taken at once. Reports ``FIGURE cycles_per_lookup`` |
+|                      | and gives the activity for power.                                         |
++----------------------+---------------------------------------------------------------------------+
+| ``test=rt1023``      | Constant round trip of 1,023 cycles, buckets in request order. Reports    |
+|                      | ``FIGURE rt1023_cycles_per_lookup``.                                      |
++----------------------+---------------------------------------------------------------------------+
+| ``test=join``        | Rounds of four lookups whose eight buckets come in fixed and random       |
+|                      | orders, with and without gaps, then streams of back-to-back joins.        |
++----------------------+---------------------------------------------------------------------------+
+| ``test=overflow``    | Directed chains on four tables (key in overflow buckets 1 to 3, beyond    |
+|                      | the hop limit, absent at the end of chains of 1 to 4 buckets, a chain     |
+|                      | reached through candidate 1, the table-format rule, invalid copies and    |
+|                      | hop-bit cases), then mixed chains with gaps and port stalls.              |
++----------------------+---------------------------------------------------------------------------+
+| ``test=stall``       | A 2,500-cycle ``req_ready`` stall, a 3,000-cycle ``result_ready`` stall   |
+|                      | with parking, both ports at 25% ready, and cases (a) and (c) of the       |
+|                      | second review (DR-10 and DR-12 of the Natrolite-HPE Design Review).       |
++----------------------+---------------------------------------------------------------------------+
+| ``test=reuse``       | Every context held, then one released at a time. The released context     |
+|                      | must carry the next request, within 24 cycles.                            |
++----------------------+---------------------------------------------------------------------------+
+| ``test=stray``       | Stray beats of each kind in traffic, a repeated candidate between the two |
+|                      | buckets of a lookup, counter reads, a disabled table enabled again.       |
++----------------------+---------------------------------------------------------------------------+
+| ``test=apb``         | All registers after reset and after writes, unmapped addresses, writes to |
+|                      | read-only registers, counters read in traffic.                            |
++----------------------+---------------------------------------------------------------------------+
+| ``test=reset_core``  | Core resets in mid-traffic with an APB access in flight, stale responses  |
+|                      | in the drain window, an APB write and a lookup in the first cycle after   |
+|                      | release, all registers read after each reset.                             |
++----------------------+---------------------------------------------------------------------------+
+| ``test=reset_apb``   | APB resets alone, swept across a write crossing and across counter reads, |
+|                      | with traffic running.                                                     |
++----------------------+---------------------------------------------------------------------------+
+| ``test=reset_min``   | Core resets alone and both resets together at their minimum length, swept |
+|                      | across a write crossing, then minimum-length resets from random states.   |
++----------------------+---------------------------------------------------------------------------+
 
-The whole bench also runs on a build with ``SLOT_COMPARATORS`` = 4, where the
-latency check allows one more cycle.
+The whole bench also runs on a build with ``SLOT_COMPARATORS`` = 4
+(``make bench-sc4``), where the latency check allows one more cycle.
 
 14.2  Project checks
 --------------------
