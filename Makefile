@@ -83,9 +83,15 @@ model:
 early: place
 	signoff run $(CONFIG) --early build/flow/place/natrolite_hpe.odb --out build/signoff/early -j $(THREADS)
 
+.PHONY: early-legal
+early-legal: legal
+	signoff run $(CONFIG) --early build/flow/legal/natrolite_hpe.odb --out build/signoff/early -j $(THREADS)
+
+# CI: the function checks, then the flow through global placement with its
+# checks, the floorplan check and the early sign-off run on legal positions
 .PHONY: ci
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) flow-ci
-	$(MAKE) check-floorplan
-	$(MAKE) early
+	$(MAKE) check-floorplan-legal
+	$(MAKE) early-legal

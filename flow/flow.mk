@@ -139,6 +139,17 @@ place: global-place
 # Checks
 # -----------------------------------------------------------------------------
 
+# CI legalizes the global placement without timing repair, so that the
+# floorplan check and the early sign-off run read legal cell positions.
+.PHONY: legal
+legal: global-place
+	$(call hpe_stage,legal,$(FLOW_BUILD)/global_place/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/legalize.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/legalize.tcl)
+
+.PHONY: check-floorplan-legal
+check-floorplan-legal: legal
+	HPE_CHECK_ODB=$(FLOW_BUILD)/legal/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl
+
 .PHONY: check-floorplan
 check-floorplan: place
 	HPE_CHECK_ODB=$(FLOW_BUILD)/place/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl

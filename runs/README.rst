@@ -23,6 +23,7 @@ Run     Commit      Stage      WNS (ps)      TNS (ns)      Hold    Overflow  DRC
 run-01  (note 1)    placed     -175.0        -438.0        n/a     n/a       n/a    10,434.6 (75,561 cells)
 run-02  4f42d19     placed     -231.4        -494.8        n/a     n/a       n/a    10,646.4 (77,231 cells)
 run-03  12d7b04     placed     -119.8        -229.6        n/a     n/a       n/a    10,684.1 (77,404 cells)
+run-04  6214ce0     placed     -11.9         -0.67         n/a     n/a       n/a    10,416.3 (74,887 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 Note 1: run-01 ran on the first complete RTL before it was committed. Its

@@ -46,3 +46,27 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# ==============================================================================
+# Port budgets in scan shift
+# ==============================================================================
+
+# The specification gives the functional interfaces no budget in shift mode.
+# They keep their functional shares, of the 10 ns shift period.
+[[timing.port]]
+name       = ["lookup_*", "result_*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name       = ["req_*", "rsp_*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
