@@ -146,6 +146,19 @@ legal: global-place
 	$(call hpe_stage,legal,$(FLOW_BUILD)/global_place/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/legalize.tcl, \
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/legalize.tcl)
 
+# The floorplan check must fail on a database with one macro turned wrong
+.PHONY: check-floorplan-fault
+check-floorplan-fault: legal
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	HPE_CHECK_SOURCE=$(FLOW_BUILD)/legal/natrolite_hpe.odb HPE_CHECK_ODB=$(FLOW_BUILD)/check_bad/natrolite_hpe.odb \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/scripts/flip_macro.tcl > $(FLOW_BUILD)/logs/check_bad.log 2>&1
+	@if HPE_CHECK_ODB=$(FLOW_BUILD)/check_bad/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl \
+	     > $(FLOW_BUILD)/reports/check_floorplan_bad.txt 2>&1; then \
+	  echo "check-floorplan-fault: the check passed a turned macro"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_BUILD)/reports/check_floorplan_bad.txt; echo "check-floorplan-fault: failed as it must"; \
+	fi
+
 .PHONY: check-floorplan-legal
 check-floorplan-legal: legal
 	HPE_CHECK_ODB=$(FLOW_BUILD)/legal/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl

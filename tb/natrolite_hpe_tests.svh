@@ -1,0 +1,1248 @@
+// =============================================================================
+// natrolite_hpe_tests.svh
+// Test runs of the probe engine testbench
+// =============================================================================
+
+  // ===========================================================================
+  // Table images
+  // ===========================================================================
+
+  // Placements of a key
+  localparam int PLACE_ABSENT     = -1;
+  localparam int PLACE_CANDIDATE0 = 0;
+  localparam int PLACE_CANDIDATE1 = 1;
+
+  typedef struct {
+    bit [127:0] key;
+    bit [2:0]   table_id;
+  } entry_t;
+
+  // Image builder, a class so that Verilator does not inline it at every call
+  class image_builder;
+    hpe_model  model;
+    table_t    planned[8];
+    entry_t    pool[$];
+    bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+
+    function bit [31:0] random32();
+      rng_state ^= rng_state << 13;
+      rng_state ^= rng_state >> 7;
+      rng_state ^= rng_state << 17;
+      return rng_state[63:32] ^ rng_state[31:0];
+    endfunction
+
+    function bit [63:0] random64();
+      return {random32(), random32()};
+    endfunction
+
+    function bit [127:0] random128();
+      return {random64(), random64()};
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low)
+        return low;
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(random32() % 100) < percent;
+    endfunction
+
+
+    // Ignored fields carry noise so that a decoder that reads them is caught
+    function bucket_t fresh_bucket(bit hopscotch);
+      bucket_t bucket;
+      for (int slot = 0; slot < 4; slot++) begin
+        bucket[128*slot +: 128]     = random128();
+        bucket[512 + 64*slot +: 64] = random64();
+      end
+      bucket[768 +: 64]  = random64();
+      bucket[768 +: 4]   = 4'd0;
+      bucket[776 +: 8]   = hopscotch ? 8'd0 : 8'(random32());
+      bucket[832 +: 32]  = 32'd0;
+      bucket[864 +: 32]  = random32();
+      bucket[896 +: 128] = random128();
+      return bucket;
+    endfunction
+
+    function bit [63:0] address_of(int t, bit [31:0] index);
+      return bucket_address(planned[t], index);
+    endfunction
+
+    function bucket_t get_bucket(int t, bit [31:0] index);
+      bit [63:0] address = address_of(t, index);
+      if (!model.image.exists(address))
+        model.image[address] = fresh_bucket(planned[t].hopscotch);
+      return model.image[address];
+    endfunction
+
+    function void put_bucket(int t, bit [31:0] index, bucket_t bucket);
+      model.image[address_of(t, index)] = bucket;
+    endfunction
+
+    function bit [31:0] fresh_index(int t);
+      bit [31:0] index;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        index = random32() & planned[t].mask;
+        if (index != 0 && !model.image.exists(address_of(t, index)))
+          return index;
+      end
+      return 32'd0;
+    endfunction
+
+    function int free_slot(bucket_t bucket);
+      int start = random_range(0, 3);
+      for (int i = 0; i < 4; i++)
+        if (!slot_valid(bucket, (start + i) % 4))
+          return (start + i) % 4;
+      return -1;
+    endfunction
+
+    // Index of overflow bucket n of the chain from a bucket, linking new buckets as needed
+    function bit [31:0] chain_index(int t, bit [31:0] start, int n);
+      bit [31:0] current = start;
+      bit [31:0] next;
+      bucket_t   bucket;
+      for (int hop = 1; hop <= n; hop++) begin
+        bucket = get_bucket(t, current);
+        next   = overflow_index(bucket);
+        if (next == 0) begin
+          next = fresh_index(t);
+          if (next == 0)
+            return 32'd0;
+          put_bucket(t, current, set_overflow(bucket, next));
+          void'(get_bucket(t, next));
+        end
+        current = next;
+      end
+      return current;
+    endfunction
+
+    function bit [63:0] new_pointer();
+      bit [63:0] pointer = random64();
+      if (pointer == 0)
+        pointer = 64'd1;
+      return pointer;
+    endfunction
+
+    // Puts a key in candidate 0 or 1 (where 0, 1) or in overflow bucket where-1 of a chain
+    function bit place_key(int t, bit [127:0] key, int where, bit from_candidate1 = 1'b0);
+      bit [31:0] index0 = index0_of(planned[t], key);
+      bit [31:0] index1 = index1_of(planned[t], key);
+      bit [31:0] index;
+      bucket_t   bucket;
+      int        slot;
+
+      if (where == PLACE_ABSENT)
+        return 1'b1;
+      if (where <= PLACE_CANDIDATE1)
+        index = where == PLACE_CANDIDATE0 ? index0 : index1;
+      else begin
+        index = chain_index(t, from_candidate1 ? index1 : index0, where - 1);
+        if (index == 0)
+          return 1'b0;
+      end
+      bucket = get_bucket(t, index);
+      slot   = free_slot(bucket);
+      if (slot < 0)
+        return 1'b0;
+      put_bucket(t, index, set_slot(bucket, slot, key, new_pointer(), 1'b1));
+      if (planned[t].hopscotch && where <= PLACE_CANDIDATE1) begin
+        bucket = get_bucket(t, index0);
+        put_bucket(t, index0, set_hop_bit(bucket, 4 * where + slot, 1'b1));
+      end
+      return 1'b1;
+    endfunction
+
+    // Other keys in free slots, some of them one bit away from a real key
+    function void add_decoys(int t, bit [31:0] index, int count, bit [127:0] near);
+      bucket_t bucket;
+      int      slot;
+      bit [127:0] key;
+      for (int i = 0; i < count; i++) begin
+        bucket = get_bucket(t, index);
+        slot   = free_slot(bucket);
+        if (slot < 0)
+          return;
+        key = chance(50) ? near ^ (128'd1 << random_range(0, 127)) : random128();
+        bucket = set_slot(bucket, slot, key, new_pointer(), 1'b1);
+        if (planned[t].hopscotch)
+          bucket = set_hop_bit(bucket, slot, chance(50));
+        put_bucket(t, index, bucket);
+      end
+    endfunction
+
+    // A key equal to the lookup key in a slot that must not match
+    function void add_invalid_copy(int t, bit [31:0] index, bit [127:0] key);
+      bucket_t bucket = get_bucket(t, index);
+      int      slot   = free_slot(bucket);
+      if (slot < 0)
+        return;
+      bucket = set_slot(bucket, slot, key, new_pointer(), 1'b0);
+      put_bucket(t, index, bucket);
+    endfunction
+
+    function void fill_bucket(int t, bit [31:0] index);
+      add_decoys(t, index, 4, random128());
+    endfunction
+
+    // ===========================================================================
+    // Tables
+    // ===========================================================================
+
+    function void plan_table(int t, bit hopscotch, bit [31:0] mask, bit [63:0] base);
+      planned[t].enable    = 1'b1;
+      planned[t].hopscotch = hopscotch;
+      planned[t].mask      = mask;
+      planned[t].base      = {base[63:7], 7'd0};
+      planned[t].seed0     = random32();
+      planned[t].seed1     = random32();
+    endfunction
+
+    function void plan_tables();
+      plan_table(0, 1'b0, 32'h000F_FFFF, {24'h000010, random32(), 8'h00});
+      plan_table(1, 1'b1, 32'h000F_FFFF, {24'h000020, random32(), 8'h00});
+      plan_table(2, 1'b0, 32'h0000_0FFF, 64'hFFFF_FFFF_FFFF_C000);
+      plan_table(3, 1'b1, 32'h000F_FFFF, {24'h000040, random32(), 8'h00});
+      plan_table(4, 1'b0, 32'h0000_FFFF, {24'h000050, random32(), 8'h00});
+      plan_table(5, 1'b0, 32'h0000_FFFF, {24'h000060, random32(), 8'h00});
+      planned[5].enable = 1'b0;
+    endfunction
+
+    // Expected outcome under the planned descriptors, whatever is programmed now
+    function result_t planned_lookup(bit [127:0] key, bit [2:0] table_id,
+                                               ref read_t reads[$]);
+      table_t  saved[8];
+      result_t result;
+      saved        = model.tables;
+      model.tables = planned;
+      result       = model.lookup(key, table_id, 16'd0, reads);
+      model.tables = saved;
+      return result;
+    endfunction
+
+
+    // Random keys over the given tables, placed by weight, none in a chain
+    function void build_pool(int count, int tables, int chain_percent);
+      bit [127:0] key;
+      int         t;
+      int         where;
+      int         roll;
+      for (int i = 0; i < count; i++) begin
+        key  = random128();
+        t    = random_range(0, tables - 1);
+        roll = random_range(0, 99);
+        if (roll < chain_percent)
+          where = random_range(2, 5);
+        else if (roll < chain_percent + (100 - chain_percent) * 45 / 100)
+          where = PLACE_CANDIDATE0;
+        else if (roll < chain_percent + (100 - chain_percent) * 80 / 100)
+          where = PLACE_CANDIDATE1;
+        else
+          where = PLACE_ABSENT;
+        if (!place_key(t, key, where))
+          void'(place_key(t, key, PLACE_CANDIDATE0));
+        if (chance(30))
+          add_decoys(t, index0_of(planned[t], key), 1, key);
+        if (chance(15))
+          add_invalid_copy(t, index1_of(planned[t], key), key);
+        if (chain_percent > 0 && where <= PLACE_CANDIDATE1 && chance(chain_percent))
+          void'(chain_index(t, index0_of(planned[t], key), random_range(1, 4)));
+        pool.push_back('{key, 3'(t)});
+      end
+    endfunction
+  endclass
+
+  image_builder builder = new;
+
+  task automatic program_planned(int count);
+    for (int t = 0; t < count; t++)
+      program_table(t, builder.planned[t].enable, builder.planned[t].hopscotch,
+                    builder.planned[t].mask, builder.planned[t].base, builder.planned[t].seed0,
+                    builder.planned[t].seed1);
+  endtask
+
+  // Two lookups of one key in flight cannot be told apart on req_, so none is offered
+  function automatic void offer_from_pool();
+    entry_t entry;
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      entry = builder.pool[random_range(0, builder.pool.size() - 1)];
+      if (!key_busy.exists({entry.table_id, entry.key}))
+        break;
+    end
+    void'(offer(entry.key, entry.table_id));
+  endfunction
+
+  task automatic run_pool(int lookups, int limit);
+    for (int i = 0; i < lookups; i++) begin
+      while (offers.size() > 32)
+        @(negedge clk);
+      offer_from_pool();
+    end
+    wait_idle(limit);
+  endtask
+
+  function automatic void default_knobs();
+    offer_percent        = 100;
+    result_ready_percent = 100;
+    result_hold          = 1'b0;
+    req_ready_percent    = 100;
+    req_hold             = 1'b0;
+    rt_min               = 8;
+    rt_max               = 40;
+    gap_percent          = 0;
+    random_order         = 1'b1;
+    auto_deliver         = 1'b1;
+    stale_deliver        = 1'b0;
+  endfunction
+
+  // ===========================================================================
+  // Directed delivery
+  // ===========================================================================
+
+  task automatic wait_accepted(bit [15:0] tag, output lookup_record record);
+    int waited = 0;
+    while (!pending.exists(tag)) begin
+      @(negedge clk);
+      if (++waited > 20000) begin
+        fail($sformatf("lookup %04h never accepted", tag));
+        finish_run();
+      end
+    end
+    record = pending[tag];
+  endtask
+
+  // Waits for read k of a lookup to be requested and returns its transport item
+  task automatic wait_read(lookup_record record, int k, output read_item item);
+    int waited = 0;
+    item = null;
+    while (item == null) begin
+      foreach (in_flight[i])
+        if (in_flight[i].owner == record && in_flight[i].read_number == k)
+          item = in_flight[i];
+      if (item == null) begin
+        @(negedge clk);
+        if (++waited > 20000) begin
+          fail($sformatf("read %0d of tag %04h never requested", k, record.tag));
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  task automatic deliver(lookup_record record, int k);
+    read_item item;
+    wait_read(record, k, item);
+    item.directed = 1'b1;
+    directed.push_back(item);
+  endtask
+
+  task automatic wait_directed();
+    while (directed.size() > 0 || beat1_item != null)
+      @(negedge clk);
+  endtask
+
+  // ===========================================================================
+  // Runs
+  // ===========================================================================
+
+  task automatic measure_rate(int settle, int window, string figure);
+    longint first_cycle;
+    longint first_count;
+    real    rate;
+    wait_cycles(settle);
+    first_cycle = cycle;
+    first_count = result_total;
+    wait_cycles(window);
+    rate = real'(cycle - first_cycle) / real'(result_total - first_count);
+    $display("FIGURE %s %0.2f", figure, rate);
+    $display("bench: %0d results in %0d cycles", result_total - first_count, cycle - first_cycle);
+  endtask
+
+  bit traffic_on;
+
+  task automatic feed_pool();
+    while (traffic_on) begin
+      while (offers.size() < 64)
+        offer_from_pool();
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_workload();
+    builder.plan_tables();
+    program_planned(2);
+    builder.build_pool(1500, 2, 0);
+    default_knobs();
+    rt_min = 8;
+    rt_max = 1000;
+    traffic_on = 1'b1;
+    fork
+      feed_pool();
+    join_none
+    measure_rate(4000, 27000, "cycles_per_lookup");
+    traffic_on = 1'b0;
+    wait_idle(20000);
+    check_counters_exact("workload");
+  endtask
+
+  task automatic test_rt1023();
+    builder.plan_tables();
+    program_planned(2);
+    builder.build_pool(600, 2, 0);
+    default_knobs();
+    rt_min       = 1023;
+    rt_max       = 1023;
+    random_order = 1'b0;
+    traffic_on = 1'b1;
+    fork
+      feed_pool();
+    join_none
+    measure_rate(3500, 8000, "rt1023_cycles_per_lookup");
+    traffic_on = 1'b0;
+    wait_idle(20000);
+    check_counters_exact("rt1023");
+  endtask
+
+  // Two buckets of one context on consecutive beats, and interleaved contexts
+  task automatic test_join();
+    bit [15:0]    tags[4];
+    lookup_record records[4];
+    int           order[8];
+    builder.plan_tables();
+    program_planned(4);
+    builder.build_pool(200, 4, 0);
+    default_knobs();
+    auto_deliver = 1'b0;
+    rt_min       = 8;
+    rt_max       = 8;
+
+    for (int round = 0; round < 32; round++) begin
+      for (int i = 0; i < 4; i++)
+        tags[i] = offer(builder.pool[4 * round + i].key, builder.pool[4 * round + i].table_id);
+      for (int i = 0; i < 4; i++)
+        wait_accepted(tags[i], records[i]);
+      case (round % 4)
+        0: order = '{0, 1, 2, 3, 5, 4, 7, 6};
+        1: order = '{0, 2, 4, 6, 1, 3, 5, 7};
+        2: order = '{1, 2, 0, 4, 3, 6, 7, 5};
+        default: begin
+          for (int i = 0; i < 8; i++)
+            order[i] = i;
+          for (int i = 7; i > 0; i--) begin
+            int j = random_range(0, i);
+            int swap = order[i];
+            order[i] = order[j];
+            order[j] = swap;
+          end
+        end
+      endcase
+      gap_percent = round >= 16 ? 30 : 0;
+      for (int i = 0; i < 8; i++)
+        deliver(records[order[i] / 2], order[i] % 2);
+      wait_idle(5000);
+    end
+
+    // Streams of back-to-back joins
+    auto_deliver = 1'b1;
+    gap_percent  = 0;
+    rt_min       = 8;
+    rt_max       = 24;
+    random_order = 1'b0;
+    run_pool(120, 20000);
+    random_order = 1'b1;
+    rt_max       = 60;
+    run_pool(120, 20000);
+    check_counters_exact("join");
+  endtask
+
+  // One case of the chain tests: placement and the expected outcome kind
+  task automatic chain_cases(int t);
+    bit [127:0] key;
+    bit [31:0]  index0;
+    bit [31:0]  index1;
+    result_t    expected;
+    read_t      reads[$];
+
+    // Key in overflow bucket 1 to 3, and beyond the hop limit
+    for (int n = 1; n <= 4; n++) begin
+      key = random128();
+      void'(builder.place_key(t, key, n + 1));
+      builder.add_decoys(t, index0_of(builder.planned[t], key), 2, key);
+      builder.add_decoys(t, builder.chain_index(t, index0_of(builder.planned[t], key), n), 1, key);
+      builder.pool.push_back('{key, 3'(t)});
+    end
+
+    // Absent key at the end of chains of 1 to 4 buckets
+    for (int n = 1; n <= 4; n++) begin
+      key = random128();
+      void'(builder.chain_index(t, index0_of(builder.planned[t], key), n));
+      builder.pool.push_back('{key, 3'(t)});
+    end
+
+    // Chain reached through candidate 1 when candidate 0 has none
+    key    = random128();
+    index0 = index0_of(builder.planned[t], key);
+    index1 = index1_of(builder.planned[t], key);
+    if (index1 != index0 && !model.image.exists(builder.address_of(t, index0))
+        && !model.image.exists(builder.address_of(t, index1))) begin
+      void'(builder.place_key(t, key, 3, 1'b1));
+      builder.pool.push_back('{key, 3'(t)});
+    end
+
+    // Both candidates full with chains; the key in candidate 0's chain
+    for (int n = 1; n <= 2; n++) begin
+      key    = random128();
+      index0 = index0_of(builder.planned[t], key);
+      index1 = index1_of(builder.planned[t], key);
+      builder.fill_bucket(t, index0);
+      builder.fill_bucket(t, index1);
+      void'(builder.chain_index(t, index1, 2));
+      void'(builder.place_key(t, key, n + 1));
+      builder.pool.push_back('{key, 3'(t)});
+    end
+
+    // The same, with the key only in candidate 1's chain: a miss by the table-format rule
+    key    = random128();
+    index0 = index0_of(builder.planned[t], key);
+    index1 = index1_of(builder.planned[t], key);
+    builder.fill_bucket(t, index0);
+    builder.fill_bucket(t, index1);
+    void'(builder.chain_index(t, index0, 1));
+    void'(builder.place_key(t, key, 2, 1'b1));
+    builder.pool.push_back('{key, 3'(t)});
+    expected = builder.planned_lookup(key, 3'(t), reads);
+    if (expected.hit)
+      fail("model finds a key that sits only in candidate 1's chain");
+    else
+      $display("bench: table %0d key only in candidate 1's chain reads as a miss (hops %0d)",
+               t, expected.hops);
+
+    // Key in both candidates, and twice in one bucket
+    key = random128();
+    void'(builder.place_key(t, key, PLACE_CANDIDATE1));
+    void'(builder.place_key(t, key, PLACE_CANDIDATE0));
+    builder.pool.push_back('{key, 3'(t)});
+    key = random128();
+    void'(builder.place_key(t, key, PLACE_CANDIDATE1));
+    void'(builder.place_key(t, key, PLACE_CANDIDATE1));
+    builder.pool.push_back('{key, 3'(t)});
+
+    // Matching key with its valid bit clear
+    key = random128();
+    builder.add_invalid_copy(t, index0_of(builder.planned[t], key), key);
+    builder.add_invalid_copy(t, index1_of(builder.planned[t], key), key);
+    builder.pool.push_back('{key, 3'(t)});
+
+    if (builder.planned[t].hopscotch) begin
+      bucket_t bucket;
+      int      slot;
+
+      // Home slot without its hop bit
+      key    = random128();
+      index0 = index0_of(builder.planned[t], key);
+      bucket = builder.get_bucket(t, index0);
+      slot   = builder.free_slot(bucket);
+      if (slot >= 0) begin
+        bucket = set_slot(bucket, slot, key, builder.new_pointer(), 1'b1);
+        bucket = set_hop_bit(bucket, slot, 1'b0);
+        builder.put_bucket(t, index0, bucket);
+        builder.pool.push_back('{key, 3'(t)});
+      end
+
+      // Successor slot whose own hop map would allow it
+      key    = random128();
+      index0 = index0_of(builder.planned[t], key);
+      index1 = index1_of(builder.planned[t], key);
+      bucket = builder.get_bucket(t, index1);
+      slot   = builder.free_slot(bucket);
+      if (slot >= 0) begin
+        bucket = set_slot(bucket, slot, key, builder.new_pointer(), 1'b1);
+        bucket = set_hop_bit(bucket, 4 + slot, 1'b1);
+        bucket = set_hop_bit(bucket, slot, 1'b1);
+        builder.put_bucket(t, index1, bucket);
+        bucket = builder.get_bucket(t, index0);
+        builder.put_bucket(t, index0, set_hop_bit(bucket, 4 + slot, 1'b0));
+        builder.pool.push_back('{key, 3'(t)});
+      end
+
+      // Key in overflow buckets with every hop bit of the home bucket clear
+      for (int n = 1; n <= 3; n++) begin
+        key    = random128();
+        index0 = index0_of(builder.planned[t], key);
+        void'(builder.place_key(t, key, n + 1));
+        bucket = builder.get_bucket(t, index0);
+        bucket[776 +: 8] = 8'd0;
+        builder.put_bucket(t, index0, bucket);
+        builder.pool.push_back('{key, 3'(t)});
+      end
+    end
+  endtask
+
+  task automatic test_overflow();
+    int directed_cases;
+    builder.plan_tables();
+    program_planned(6);
+    for (int t = 0; t < 4; t++)
+      chain_cases(t);
+    directed_cases = builder.pool.size();
+    default_knobs();
+    rt_min = 8;
+    rt_max = 200;
+
+    // Directed cases one at a time, then all together
+    rt_max = 40;
+    for (int i = 0; i < directed_cases; i++) begin
+      void'(offer(builder.pool[i].key, builder.pool[i].table_id));
+      wait_idle(5000);
+    end
+    rt_max = 200;
+    for (int i = 0; i < directed_cases; i++)
+      void'(offer(builder.pool[i].key, builder.pool[i].table_id));
+    wait_idle(20000);
+
+    // Mixed chains with stalls and gaps
+    builder.build_pool(300, 4, 40);
+    gap_percent          = 10;
+    result_ready_percent = 80;
+    req_ready_percent    = 80;
+    run_pool(400, 40000);
+    default_knobs();
+    rt_max = 30;
+    run_pool(200, 20000);
+    check_counters_exact("overflow");
+  endtask
+
+  // Stalls of both output ports, and the second review's cases (a) and (c)
+  task automatic test_stall();
+    bit [15:0]    tags[$];
+    lookup_record records[$];
+    lookup_record record;
+    entry_t       chained[$];
+    read_t        reads[$];
+    result_t      expected;
+
+    builder.plan_tables();
+    program_planned(4);
+    builder.build_pool(400, 4, 35);
+    default_knobs();
+    rt_min = 8;
+    rt_max = 300;
+
+    // Long request stall
+    for (int i = 0; i < 150; i++)
+      offer_from_pool();
+    wait_cycles(200);
+    req_hold = 1'b1;
+    wait_cycles(2500);
+    req_hold = 1'b0;
+    wait_idle(30000);
+
+    // Long result stall
+    result_hold = 1'b1;
+    for (int i = 0; i < 200; i++)
+      offer_from_pool();
+    wait_cycles(3000);
+    result_hold = 1'b0;
+    wait_idle(30000);
+
+    // Both ports toggling
+    req_ready_percent    = 25;
+    result_ready_percent = 25;
+    run_pool(300, 40000);
+    default_knobs();
+
+    // Case (a): a request held on the port while four lookups need overflow reads
+    while (chained.size() < 4) begin
+      entry_t entry = builder.pool[random_range(0, builder.pool.size() - 1)];
+      expected = builder.planned_lookup(entry.key, entry.table_id, reads);
+      if (reads.size() > 2)
+        chained.push_back(entry);
+    end
+    auto_deliver = 1'b0;
+    rt_min       = 8;
+    rt_max       = 8;
+    for (int i = 0; i < 4; i++)
+      tags.push_back(offer(chained[i].key, chained[i].table_id));
+    for (int i = 0; i < 4; i++) begin
+      wait_accepted(tags[i], record);
+      records.push_back(record);
+      deliver(record, 0);
+    end
+    wait_directed();
+    for (int i = 0; i < 4; i++) begin
+      read_item item;
+      wait_read(records[i], 1, item);
+    end
+    req_hold = 1'b1;
+    offer_from_pool();
+    while (!req_valid)
+      @(negedge clk);
+    for (int i = 0; i < 4; i++)
+      deliver(records[i], 1);
+    wait_directed();
+    wait_cycles(400);
+    req_hold     = 1'b0;
+    auto_deliver = 1'b1;
+    wait_idle(20000);
+
+    // Case (c): results queue up while 150 second buckets arrive back to back
+    tags.delete();
+    records.delete();
+    result_hold = 1'b1;
+    rt_max      = 30;
+    for (int i = 0; i < 40; i++)
+      offer_from_pool();
+    while (offers.size() > 0)
+      @(negedge clk);
+    wait_cycles(400);
+    auto_deliver = 1'b0;
+    rt_max       = 8;
+    chained.delete();
+    while (chained.size() < 150) begin
+      entry_t entry = builder.pool[random_range(0, builder.pool.size() - 1)];
+      expected = builder.planned_lookup(entry.key, entry.table_id, reads);
+      if (reads.size() == 2)
+        chained.push_back(entry);
+    end
+    foreach (chained[i])
+      tags.push_back(offer(chained[i].key, chained[i].table_id));
+    foreach (tags[i]) begin
+      wait_accepted(tags[i], record);
+      records.push_back(record);
+      deliver(record, 0);
+    end
+    wait_directed();
+    foreach (records[i]) begin
+      read_item item;
+      wait_read(records[i], 1, item);
+    end
+    for (int i = 0; i < 50; i++)
+      offer_from_pool();
+    foreach (records[i])
+      deliver(records[i], 1);
+    wait_directed();
+    auto_deliver = 1'b1;
+    wait_cycles(300);
+    result_hold = 1'b0;
+    wait_idle(30000);
+    check_counters_exact("stall");
+  endtask
+
+  function automatic int busy_contexts();
+    int busy = 0;
+    for (int c = 0; c < CONTEXTS; c++)
+      if (outstanding[c][0] != 0 || outstanding[c][1] != 0)
+        busy++;
+    return busy;
+  endfunction
+
+  // Every context held, then one released at a time (DR-1)
+  task automatic test_reuse();
+    longint quiet_since;
+    longint seen_requests;
+    int     context_id;
+    longint released;
+
+    builder.plan_tables();
+    program_planned(2);
+    builder.build_pool(600, 2, 0);
+    default_knobs();
+    while (core_high_edges < DRAIN_CYCLES + 20)
+      @(negedge clk);
+    auto_deliver = 1'b0;
+    rt_min       = 8;
+    rt_max       = 8;
+    for (int i = 0; i < 300; i++)
+      offer_from_pool();
+
+    seen_requests = -1;
+    quiet_since   = cycle;
+    while (cycle - quiet_since < 400) begin
+      if (request_total != seen_requests) begin
+        seen_requests = request_total;
+        quiet_since   = cycle;
+      end
+      @(negedge clk);
+    end
+    if (busy_contexts() != CONTEXTS)
+      fail($sformatf("%0d contexts busy with 300 lookups offered and no bucket returned",
+                     busy_contexts()));
+
+    for (int round = 0; round < 8; round++) begin
+      lookup_record record;
+      int           choices[$];
+      for (int c = 0; c < CONTEXTS; c++)
+        if (context_owner[c] != null && outstanding[c][0] != 0 && outstanding[c][1] != 0)
+          choices.push_back(c);
+      if (choices.size() == 0) begin
+        fail("no context holds both candidate reads");
+        break;
+      end
+      context_id    = choices[random_range(0, choices.size() - 1)];
+      record        = context_owner[context_id];
+      seen_requests = request_total;
+      deliver(record, round % 2);
+      deliver(record, 1 - round % 2);
+      wait_directed();
+      released = cycle;
+      while (request_total == seen_requests) begin
+        @(negedge clk);
+        if (cycle - released > 2000) begin
+          fail("no request after a context was released");
+          break;
+        end
+      end
+      if (last_request_context != context_id)
+        fail($sformatf("context %0d released, next request on context %0d",
+                       context_id, last_request_context));
+      if (last_request_cycle - released > 24)
+        fail($sformatf("context %0d reused %0d cycles after its release",
+                       context_id, last_request_cycle - released));
+      wait_cycles(40);
+    end
+
+    auto_deliver = 1'b1;
+    rt_max       = 100;
+    wait_idle(40000);
+    check_counters_exact("reuse");
+  endtask
+
+  // Strays and disabled tables (DR-5)
+  function automatic void inject_stray(int kind);
+    stray_t stray;
+    stray.data0 = {16{random32()}};
+    stray.data1 = {16{random32()}};
+    stray.lone  = 1'b0;
+    case (kind)
+      0: begin
+        // Idle context
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          int c = random_range(0, CONTEXTS - 1);
+          if (outstanding[c][0] == 0 && outstanding[c][1] == 0
+              && cycle - context_last_request[c] > 32) begin
+            stray.context_id = 8'(c);
+            stray.candidate  = random32() & 1;
+            strays.push_back(stray);
+            return;
+          end
+        end
+      end
+      1: begin
+        // Candidate with no outstanding read on a busy context
+        for (int c = 0; c < CONTEXTS; c++)
+          if (outstanding[c][0] != outstanding[c][1] && context_owner[c] != null
+              && context_owner[c].read_delivered[outstanding[c][0] == 0 ? 0 : 1]) begin
+            stray.context_id = 8'(c);
+            stray.candidate  = outstanding[c][0] == 0 ? 1'b0 : 1'b1;
+            strays.push_back(stray);
+            return;
+          end
+      end
+      default: begin
+        // Lone second beat
+        stray.context_id = 8'(random32());
+        stray.candidate  = random32() & 1;
+        stray.lone       = 1'b1;
+        strays.push_back(stray);
+      end
+    endcase
+  endfunction
+
+  task automatic test_stray();
+    bit [31:0]    value;
+    lookup_record record;
+    bit [15:0]    tag;
+    bit           running = 1'b1;
+    bit           reading = 1'b0;
+
+    builder.plan_tables();
+    program_planned(6);
+    builder.build_pool(300, 4, 25);
+    for (int i = 0; i < 40; i++)
+      builder.pool.push_back('{random128(), 3'(random_range(5, 7))});
+    default_knobs();
+    rt_min = 8;
+    rt_max = 200;
+
+    // Strays of each kind in traffic
+    fork
+      begin
+        while (running) begin
+          wait_cycles(random_range(20, 60));
+          inject_stray(random_range(0, 2));
+        end
+      end
+    join_none
+    for (int i = 0; i < 400; i++) begin
+      while (offers.size() > 32)
+        @(negedge clk);
+      offer_from_pool();
+      if (i % 100 == 50 && !reading) begin
+        reading = 1'b1;
+        fork
+          begin
+            for (int c = 0; c < 8; c++)
+              apb_read(12'(12'h200 + 4 * c), value);
+            reading = 1'b0;
+          end
+        join_none
+      end
+    end
+    wait_idle(40000);
+    traffic_on = 1'b0;
+    wait_cycles(100);
+    wait_idle(1000);
+
+    // Strays for idle contexts with the engine idle
+    for (int i = 0; i < 24; i++) begin
+      inject_stray(i % 3 == 2 ? 2 : 0);
+      wait_cycles(4);
+    end
+    run_pool(40, 10000);
+
+    // A repeat of a candidate that has already arrived, between the two buckets
+    default_knobs();
+    auto_deliver = 1'b0;
+    rt_max       = 8;
+    for (int round = 0; round < 8; round++) begin
+      entry_t entry = builder.pool[random_range(0, 299)];
+      tag = offer(entry.key, entry.table_id);
+      wait_accepted(tag, record);
+      if (record.reads.size() == 0) begin
+        wait_idle(2000);
+        continue;
+      end
+      deliver(record, round % 2);
+      wait_directed();
+      inject_stray(1);
+      inject_stray(2);
+      wait_cycles(6);
+      deliver(record, 1 - round % 2);
+      auto_deliver = 1'b1;
+      wait_idle(4000);
+      auto_deliver = 1'b0;
+    end
+
+    // Table disabled and enabled again
+    default_knobs();
+    apb_write(12'h000, 32'd0);
+    run_pool(60, 10000);
+    apb_write(12'h000, {31'd0, 1'b1});
+    run_pool(60, 10000);
+    check_counters_exact("stray");
+  endtask
+
+  // Every register, unmapped addresses and read-only writes
+  task automatic test_apb();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+    bit [11:0] unmapped[$];
+
+    check_all_registers("after reset");
+    for (int t = 0; t < 8; t++)
+      for (int offset = 0; offset < 32; offset += 4)
+        apb_write(12'(32 * t + offset), random32());
+    check_all_registers("after writes");
+
+    unmapped = '{12'h104, 12'h108, 12'h1FC, 12'h220, 12'h224, 12'h2FC, 12'h300, 12'h400,
+                 12'h800, 12'hFFC, 12'h120, 12'h180};
+    for (int i = 0; i < 12; i++)
+      unmapped.push_back({4'(random_range(3, 15)), 8'(random32() & 32'hFC)});
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], value);
+      apb_write(unmapped[i], random32());
+    end
+    apb_write(12'h100, random32());
+    for (int i = 0; i < 8; i++)
+      apb_write(12'(12'h200 + 4 * i), random32());
+    check_all_registers("after refused writes");
+
+    // Counters in traffic
+    builder.plan_tables();
+    program_planned(6);
+    builder.build_pool(200, 4, 30);
+    for (int i = 0; i < 20; i++)
+      builder.pool.push_back('{random128(), 3'(5)});
+    default_knobs();
+    rt_max = 300;
+    traffic_on = 1'b1;
+    fork
+      begin
+        run_pool(300, 40000);
+        traffic_on = 1'b0;
+      end
+      while (traffic_on)
+        for (int c = 0; c < 8; c++)
+          apb_read(12'(12'h200 + 4 * c), value);
+    join
+    check_counters_exact("apb");
+  endtask
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Traffic in the background until stopped
+  task automatic background_traffic();
+    while (traffic_on) begin
+      while (offers.size() > 16 && traffic_on)
+        @(negedge clk);
+      if (traffic_on)
+        offer_from_pool();
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    fork
+      background_traffic();
+    join_none
+  endtask
+
+  // After a core reset: registers at reset values, drain, tables again, lookups right
+  task automatic after_core_reset(string where, int tables);
+    check_all_registers(where);
+    wait_drain();
+    wait_idle(20000);
+    check_counters_exact(where);
+    program_planned(tables);
+  endtask
+
+  task automatic test_reset_core();
+    bit        running;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit        error;
+    bit        aborted;
+
+    builder.plan_tables();
+    program_planned(4);
+    builder.build_pool(300, 4, 30);
+
+    for (int round = 0; round < 4; round++) begin
+      default_knobs();
+      rt_min               = 8;
+      rt_max               = 600;
+      result_ready_percent = round == 3 ? 0 : 70;
+      req_ready_percent    = round == 3 ? 0 : 70;
+      stale_deliver        = round % 2 == 0;
+      start_traffic();
+      wait_cycles(random_range(300, 1500));
+      if (round == 3) begin
+        result_ready_percent = 100;
+        req_ready_percent    = 100;
+      end
+
+      // Reset in mid-traffic with an APB access in flight
+      fork
+        apb_read(12'h204, value);
+        begin
+          wait_cycles(random_range(0, 30));
+          pulse_resets(1'b1, 1'b0, RESET_MIN_NS + random_range(0, 80));
+        end
+      join
+      traffic_on = 1'b0;
+
+      // Accesses in the first cycle after the release
+      fork
+        apb_access(1'b1, 12'h044, 32'h0000_0F0F, data, error, aborted);
+        void'(offer(builder.pool[0].key, builder.pool[0].table_id));
+      join
+      after_core_reset($sformatf("core reset %0d", round), 4);
+    end
+    default_knobs();
+    run_pool(100, 20000);
+    check_counters_exact("reset_core");
+  endtask
+
+  // What a descriptor register reads back after a write
+  function automatic bit [31:0] register_image(bit [11:0] address, bit [31:0] data);
+    case (address[4:0])
+      5'h00:        return data & 32'h3;
+      5'h08:        return data & 32'hFFFF_FF80;
+      5'h18, 5'h1C: return 32'd0;
+      default:      return data;
+    endcase
+  endfunction
+
+  // Reads a register whose value is one of two after an interrupted write
+  task automatic resolve_register(bit [11:0] address, bit [31:0] old_value, bit [31:0] written,
+                                  string where);
+    bit [31:0] first;
+    bit [31:0] second;
+    bit        error;
+    bit        aborted;
+    apb_unchecked = 1'b1;
+    apb_access(1'b0, address, 32'd0, first, error, aborted);
+    if (error || aborted)
+      fail($sformatf("%s: read of %03h failed after the reset", where, address));
+    apb_access(1'b0, address, 32'd0, second, error, aborted);
+    apb_unchecked = 1'b0;
+    written = register_image(address, written);
+    if (first != old_value && first != written)
+      fail($sformatf("%s: register %03h is %08h, neither %08h nor %08h", where, address, first,
+                     old_value, written));
+    if (second != first)
+      fail($sformatf("%s: register %03h read %08h then %08h", where, address, first, second));
+    descriptor_write(address, first);
+  endtask
+
+  task automatic apb_interrupted(bit [11:0] address, int delay, realtime length,
+                                 bit core, bit apb, output bit error,
+                                 output bit aborted, output realtime completed);
+    bit [31:0] data;
+    bit [31:0] written = random32();
+    apb_unchecked = 1'b1;
+    fork
+      begin
+        apb_access(1'b1, address, written, data, error, aborted);
+        completed = $realtime;
+      end
+      begin
+        @(posedge apb_psel);
+        wait_cycles(delay);
+        pulse_resets(core, apb, length);
+      end
+    join
+    apb_unchecked = 1'b0;
+    last_written = written;
+  endtask
+
+  bit [31:0] last_written;
+
+  task automatic test_reset_apb();
+    bit        running;
+    bit        error;
+    bit        aborted;
+    realtime   completed;
+    bit [31:0] old_value;
+    bit [31:0] value;
+    bit [11:0] address;
+
+    builder.plan_tables();
+    program_planned(4);
+    builder.build_pool(300, 4, 30);
+    default_knobs();
+    rt_max  = 300;
+    start_traffic();
+
+    // APB reset alone, swept across a write crossing, traffic running
+    for (int delay = 0; delay < 72; delay++) begin
+      address = 12'(32 * random_range(4, 7) + 4 * random_range(1, 5));
+      void'(descriptor_read(address, old_value));
+      apb_interrupted(address, delay, RESET_MIN_NS + (delay % 4 == 3 ? 30.0 : 0.0),
+                      1'b0, 1'b1, error, aborted, completed);
+      if (!aborted && error)
+        fail($sformatf("APB reset at %0d: write completed with pslverr", delay));
+      resolve_register(address, aborted ? old_value : last_written, last_written,
+                       $sformatf("APB reset at %0d", delay));
+      if (delay % 8 == 0)
+        for (int c = 0; c < 8; c++)
+          apb_read(12'(12'h200 + 4 * c), value);
+    end
+
+    // Reads of counters cut by an APB reset
+    for (int delay = 0; delay < 40; delay += 3) begin
+      fork
+        apb_read(12'h200, value);
+        begin
+          @(posedge apb_psel);
+          wait_cycles(delay);
+          pulse_resets(1'b0, 1'b1, RESET_MIN_NS);
+        end
+      join
+      apb_read(12'h204, value);
+    end
+
+    traffic_on = 1'b0;
+    wait_idle(40000);
+    check_counters_exact("reset_apb");
+  endtask
+
+  task automatic test_reset_min();
+    bit        running;
+    bit        error;
+    bit        aborted;
+    realtime   completed;
+    bit [31:0] value;
+    bit [11:0] address;
+    int        kind;
+
+    // Core reset at its minimum length across a write crossing
+    for (int delay = 0; delay < 72; delay++) begin
+      apb_write_settled(12'h0D4, 32'hA5A5_0000 | delay);
+      address = 12'(32 * random_range(0, 3) + 4 * random_range(1, 5));
+      apb_interrupted(address, delay, RESET_MIN_NS, 1'b1, 1'b0, error, aborted, completed);
+      if (!error && !aborted && completed > core_rise_time)
+        descriptor_write(address, last_written);
+      apb_read_settled(address, value);
+      apb_read_settled(12'h0D4, value);
+    end
+
+    // Both resets together across a write crossing
+    for (int delay = 0; delay < 72; delay += 2) begin
+      apb_write_settled(12'h0D4, 32'h5A5A_0000 | delay);
+      address = 12'(32 * random_range(0, 3) + 4 * random_range(1, 5));
+      apb_interrupted(address, delay, RESET_MIN_NS, 1'b1, 1'b1, error, aborted, completed);
+      if (!error && !aborted && completed > core_rise_time)
+        descriptor_write(address, last_written);
+      apb_read_settled(address, value);
+      apb_read_settled(12'h0D4, value);
+    end
+    check_all_registers("after crossing sweeps");
+
+    // Minimum-length resets from random states
+    builder.plan_tables();
+    builder.build_pool(300, 4, 30);
+    for (int round = 0; round < 6; round++) begin
+      for (int t = 4; t < 8; t++)
+        for (int offset = 0; offset < 24; offset += 4)
+          apb_write_settled(12'(32 * t + offset), random32());
+      program_planned(4);
+      default_knobs();
+      rt_max               = random_range(8, 800);
+      result_ready_percent = random_range(10, 100);
+      req_ready_percent    = random_range(10, 100);
+      stale_deliver        = chance(50);
+      start_traffic();
+      if (chance(50))
+        for (int i = 0; i < 6; i++)
+          inject_stray(random_range(0, 2));
+      wait_cycles(random_range(100, 1200));
+      kind = round % 3;
+      pulse_resets(kind != 1, kind != 0, RESET_MIN_NS);
+      traffic_on = 1'b0;
+      if (kind != 1)
+        after_core_reset($sformatf("minimum reset %0d", round), 4);
+      else begin
+        for (int t = 0; t < 8; t++)
+          for (int offset = 0; offset < 32; offset += 4)
+            apb_read_settled(12'(32 * t + offset), value);
+        default_knobs();
+      end
+      run_pool(60, 30000);
+    end
+    check_counters_exact("reset_min");
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   test_workload();
+      "rt1023":     test_rt1023();
+      "join":       test_join();
+      "overflow":   test_overflow();
+      "stall":      test_stall();
+      "reuse":      test_reuse();
+      "stray":      test_stray();
+      "apb":        test_apb();
+      "reset_core": test_reset_core();
+      "reset_apb":  test_reset_apb();
+      "reset_min":  test_reset_min();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
