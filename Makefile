@@ -22,12 +22,12 @@ help:
 
 RTL_FILES   = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_RUNS  = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 MACRO_MODELS = model/macros/fakeram7_64x256.v model/macros/fakeram_256x128.v
+CELL_MODELS  = model/cells/ICGx1_ASAP7_75t_R.v
 
 .PHONY: lint
 lint:
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module natrolite_hpe $(RTL_FILES) $(MACRO_MODELS)
+	verilator --lint-only -Wall --top-module natrolite_hpe $(RTL_FILES) $(MACRO_MODELS) $(CELL_MODELS)
 
 # The bench as sign-off runs it, on the RTL
 .PHONY: bench
@@ -41,13 +41,14 @@ bench-sc4:
 	@mkdir -p $(SC4_DIR)
 	sed 's/parameter int SLOT_COMPARATORS *= *8/parameter int SLOT_COMPARATORS = 4/' rtl/natrolite_hpe.sv > $(SC4_DIR)/natrolite_hpe.sv
 	@grep -q 'SLOT_COMPARATORS = 4' $(SC4_DIR)/natrolite_hpe.sv || { echo "bench-sc4: parameter default not found"; exit 1; }
-	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module natrolite_hpe_tb -Mdir $(SC4_DIR)/obj -o bench \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1ps -Itb --top-module natrolite_hpe_tb -Mdir $(SC4_DIR)/obj -o bench \
 	  $(filter-out rtl/natrolite_hpe.sv,$(RTL_FILES)) $(SC4_DIR)/natrolite_hpe.sv $(MACRO_MODELS) $(CELL_MODELS) $(BENCH_FILES) > $(SC4_DIR)/build.log 2>&1
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(SC4_DIR)/runs.txt
 	@fail=0; while read -r run; do \
-	  log=$(SC4_DIR)/$$(echo "$$run" | tr ' +=' '_.-').log; \
+	  log=$(SC4_DIR)/$$(echo "$$run" | tr -d '+' | tr ' =' '_-').log; \
 	  timeout 300 $(SC4_DIR)/obj/bench $$run +slot_comparators=4 +period_ns=0.9259 > $$log 2>&1; \
-	  if tail -1 $$log | grep -q '^BENCH PASS'; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; fail=1; fi; \
-	done <<< "$(BENCH_RUNS)"; exit $$fail
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS $$run"; else echo "FAIL $$run ($$log)"; fail=1; fi; \
+	done < $(SC4_DIR)/runs.txt; exit $$fail
 
 .PHONY: mutants coverage
 mutants:
