@@ -29,12 +29,13 @@ Each figure names the run that made it (`runs/`) and the commit it ran on.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 925.9 ps at SS with 28 ps setup uncertainty and 5% OCV | placed WNS -11.9 ps, TNS -0.67 ns (target after placement: -46 ps) | run-04, 6214ce0 |
-| Sustained lookup rate | at most 4.0 cycles per lookup | not measured yet (bench) | |
-| Response register to result port | at most 6 cycles | 5 cycles by construction, bench assertion pending | |
+| Sustained lookup rate | at most 4.0 cycles per lookup | 4.00 (bench run workload, round trips 8 to 1,000) | signoff bench, 50a4d17 |
+| Rate at a 1,023-cycle round trip | one lookup per four cycles | 4.02 (bench run rt1023), open | signoff bench, 50a4d17 |
+| Response register to result port | at most 6 cycles | 5 cycles (6 with four comparators), checked at the ports in every bench run | signoff bench, 50a4d17 |
 | Cells | about 50,000 planned | 73,968 standard cells after synthesis, 74,887 placed | run-04, 6214ce0 |
 | SLVT share | at most 25% (plan: 15%) | 0.8% after placement | run-04, 6214ce0 |
-| Utilization | 52% on the routed design | 50.7% placed | run-02, 4f42d19 |
-| Outline | about 1.3:1, taller than wide | core 242.41 x 315.36 um (1.30) | run-02, 4f42d19 |
+| Utilization | 52% on the routed design | 50.4% placed and legalized, routed not yet measured | run-04, 6214ce0 |
+| Outline | about 1.3:1, taller than wide | core 242.35 x 314.82 um (1.30) | run-04, 6214ce0 |
 | Static IR drop | 3% per rail | not analysed yet | |
 | Revision B | 1.125 GHz by timing ECO | not started | |
 
