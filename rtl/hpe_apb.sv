@@ -63,9 +63,12 @@ module hpe_apb (
 
   assign access_phase = apb_psel && apb_penable && !apb_pready && !bridge_req;
 
-  // A new request waits for the previous acknowledge to fall
+  // A new request waits for the previous acknowledge to fall. Nothing is
+  // launched while the APB side is in reset: the address and data registers
+  // must hold still while the core side may still be taking a request that
+  // the reset cut short.
   assign reject   = access_phase && core_in_reset;
-  assign launch   = access_phase && !core_in_reset && !acknowledge;
+  assign launch   = access_phase && !core_in_reset && !acknowledge && !port_reset;
 
   // A core reset seen during a crossing ends the transfer with an error
   assign abandon  = bridge_req && core_in_reset;

@@ -187,7 +187,6 @@ module natrolite_hpe_tb;
   lookup_record   pending_order[$];
   lookup_record   context_owner[CONTEXTS];
   int             outstanding[CONTEXTS][2];
-  longint         context_last_request[CONTEXTS];
   read_item       in_flight[$];
   read_item       directed[$];
   read_item       beat1_item;
@@ -610,7 +609,6 @@ module natrolite_hpe_tb;
     item.accepted   = cycle;
     rt              = random_range(rt_min, rt_max);
     item.due        = cycle + (rt < 8 ? 8 : rt);
-    context_last_request[req_context] = cycle;
     request_total++;
     last_request_context = req_context;
     last_request_cycle   = cycle;
@@ -1284,13 +1282,30 @@ module natrolite_hpe_tb;
     apb_write_settled(12'(32 * t), {random32() & 32'hFFFF_FFFC} | {30'd0, hopscotch, enable});
   endtask
 
-  task automatic check_counters_exact(string where);
+  // Injected beats still queued go out before a check
+  task automatic wait_strays_sent();
+    int waited = 0;
+    while (strays.size() > 0 || stray_second_due) begin
+      @(negedge clk);
+      if (++waited > 20000) begin
+        fail($sformatf("%0d stray beats never sent", strays.size()));
+        return;
+      end
+    end
+  endtask
+
+  // A counter reads as its count at some cycle of the access
+  task automatic check_counters(string where);
     bit [31:0] value;
+    longint    low;
+    wait_strays_sent();
     for (int i = 0; i < 8; i++) begin
+      wait_reset_settled();
+      low = count_value[i];
       apb_read_settled(12'(12'h200 + 4 * i), value);
-      if (longint'(value) != count_value[i])
-        fail($sformatf("%s: counter %03h is %0d, expected %0d", where, 12'h200 + 4 * i, value,
-                       count_value[i]));
+      if (longint'(value) < low || longint'(value) > count_value[i])
+        fail($sformatf("%s: counter %03h is %0d, expected %0d to %0d", where,
+                       12'h200 + 4 * i, value, low, count_value[i]));
     end
   endtask
 

@@ -119,6 +119,28 @@
       return current;
     endfunction
 
+    // Lookups on req_ carry no tag, so the bench tells reads apart by address. Every key of
+    // a pool therefore gets candidate buckets that no other pool key uses as a candidate or
+    // overflow bucket, and both are created here so that no later chain links into them.
+    // Two pool keys never share a bucket or a chain, which is a limit of the bench and not
+    // of the table format.
+    function bit [127:0] fresh_key(int t);
+      bit [127:0] key;
+      bit [31:0]  index0;
+      bit [31:0]  index1;
+      for (int attempt = 0; attempt < 1000; attempt++) begin
+        key    = random128();
+        index0 = index0_of(planned[t], key);
+        index1 = index1_of(planned[t], key);
+        if (!model.image.exists(address_of(t, index0))
+            && !model.image.exists(address_of(t, index1)))
+          break;
+      end
+      void'(get_bucket(t, index0));
+      void'(get_bucket(t, index1));
+      return key;
+    endfunction
+
     function bit [63:0] new_pointer();
       bit [63:0] pointer = random64();
       if (pointer == 0)
@@ -230,8 +252,8 @@
       int         where;
       int         roll;
       for (int i = 0; i < count; i++) begin
-        key  = random128();
         t    = random_range(0, tables - 1);
+        key  = fresh_key(t);
         roll = random_range(0, 99);
         if (roll < chain_percent)
           where = random_range(2, 5);
@@ -263,16 +285,35 @@
                     builder.planned[t].seed1);
   endtask
 
-  // Two lookups of one key in flight cannot be told apart on req_, so none is offered
-  function automatic void offer_from_pool();
-    entry_t entry;
-    for (int attempt = 0; attempt < 64; attempt++) begin
-      entry = builder.pool[random_range(0, builder.pool.size() - 1)];
-      if (!key_busy.exists({entry.table_id, entry.key}))
-        break;
-    end
-    void'(offer(entry.key, entry.table_id));
+  function automatic bit key_idle(entry_t entry);
+    return !key_busy.exists({entry.table_id, entry.key});
   endfunction
+
+  // A pool entry whose key is neither offered nor pending, if there is one
+  function automatic bit pick_idle(output entry_t entry);
+    int start;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      entry = builder.pool[random_range(0, builder.pool.size() - 1)];
+      if (key_idle(entry))
+        return 1'b1;
+    end
+    start = random_range(0, builder.pool.size() - 1);
+    for (int i = 0; i < builder.pool.size(); i++) begin
+      entry = builder.pool[(start + i) % builder.pool.size()];
+      if (key_idle(entry))
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Two lookups of one key in flight cannot be told apart on req_, so a busy key is never
+  // offered. The offer waits for a key to come free instead.
+  task automatic offer_from_pool();
+    entry_t entry;
+    while (!pick_idle(entry))
+      @(negedge clk);
+    void'(offer(entry.key, entry.table_id));
+  endtask
 
   task automatic run_pool(int lookups, int limit);
     for (int i = 0; i < lookups; i++) begin
@@ -384,7 +425,7 @@
     measure_rate(4000, 27000, "cycles_per_lookup");
     traffic_on = 1'b0;
     wait_idle(20000);
-    check_counters_exact("workload");
+    check_counters("workload");
   endtask
 
   task automatic test_rt1023();
@@ -402,7 +443,7 @@
     measure_rate(3500, 8000, "rt1023_cycles_per_lookup");
     traffic_on = 1'b0;
     wait_idle(20000);
-    check_counters_exact("rt1023");
+    check_counters("rt1023");
   endtask
 
   // Two buckets of one context on consecutive beats, and interleaved contexts
@@ -454,7 +495,7 @@
     random_order = 1'b1;
     rt_max       = 60;
     run_pool(120, 20000);
-    check_counters_exact("join");
+    check_counters("join");
   endtask
 
   // One case of the chain tests: placement and the expected outcome kind
@@ -467,7 +508,7 @@
 
     // Key in overflow bucket 1 to 3, and beyond the hop limit
     for (int n = 1; n <= 4; n++) begin
-      key = random128();
+      key = builder.fresh_key(t);
       void'(builder.place_key(t, key, n + 1));
       builder.add_decoys(t, index0_of(builder.planned[t], key), 2, key);
       builder.add_decoys(t, builder.chain_index(t, index0_of(builder.planned[t], key), n), 1, key);
@@ -476,24 +517,23 @@
 
     // Absent key at the end of chains of 1 to 4 buckets
     for (int n = 1; n <= 4; n++) begin
-      key = random128();
+      key = builder.fresh_key(t);
       void'(builder.chain_index(t, index0_of(builder.planned[t], key), n));
       builder.pool.push_back('{key, 3'(t)});
     end
 
     // Chain reached through candidate 1 when candidate 0 has none
-    key    = random128();
+    key    = builder.fresh_key(t);
     index0 = index0_of(builder.planned[t], key);
     index1 = index1_of(builder.planned[t], key);
-    if (index1 != index0 && !model.image.exists(builder.address_of(t, index0))
-        && !model.image.exists(builder.address_of(t, index1))) begin
+    if (index1 != index0) begin
       void'(builder.place_key(t, key, 3, 1'b1));
       builder.pool.push_back('{key, 3'(t)});
     end
 
     // Both candidates full with chains; the key in candidate 0's chain
     for (int n = 1; n <= 2; n++) begin
-      key    = random128();
+      key    = builder.fresh_key(t);
       index0 = index0_of(builder.planned[t], key);
       index1 = index1_of(builder.planned[t], key);
       builder.fill_bucket(t, index0);
@@ -504,7 +544,7 @@
     end
 
     // The same, with the key only in candidate 1's chain: a miss by the table-format rule
-    key    = random128();
+    key    = builder.fresh_key(t);
     index0 = index0_of(builder.planned[t], key);
     index1 = index1_of(builder.planned[t], key);
     builder.fill_bucket(t, index0);
@@ -520,17 +560,17 @@
                t, expected.hops);
 
     // Key in both candidates, and twice in one bucket
-    key = random128();
+    key = builder.fresh_key(t);
     void'(builder.place_key(t, key, PLACE_CANDIDATE1));
     void'(builder.place_key(t, key, PLACE_CANDIDATE0));
     builder.pool.push_back('{key, 3'(t)});
-    key = random128();
+    key = builder.fresh_key(t);
     void'(builder.place_key(t, key, PLACE_CANDIDATE1));
     void'(builder.place_key(t, key, PLACE_CANDIDATE1));
     builder.pool.push_back('{key, 3'(t)});
 
     // Matching key with its valid bit clear
-    key = random128();
+    key = builder.fresh_key(t);
     builder.add_invalid_copy(t, index0_of(builder.planned[t], key), key);
     builder.add_invalid_copy(t, index1_of(builder.planned[t], key), key);
     builder.pool.push_back('{key, 3'(t)});
@@ -540,7 +580,7 @@
       int      slot;
 
       // Home slot without its hop bit
-      key    = random128();
+      key    = builder.fresh_key(t);
       index0 = index0_of(builder.planned[t], key);
       bucket = builder.get_bucket(t, index0);
       slot   = builder.free_slot(bucket);
@@ -552,7 +592,7 @@
       end
 
       // Successor slot whose own hop map would allow it
-      key    = random128();
+      key    = builder.fresh_key(t);
       index0 = index0_of(builder.planned[t], key);
       index1 = index1_of(builder.planned[t], key);
       bucket = builder.get_bucket(t, index1);
@@ -569,7 +609,7 @@
 
       // Key in overflow buckets with every hop bit of the home bucket clear
       for (int n = 1; n <= 3; n++) begin
-        key    = random128();
+        key    = builder.fresh_key(t);
         index0 = index0_of(builder.planned[t], key);
         void'(builder.place_key(t, key, n + 1));
         bucket = builder.get_bucket(t, index0);
@@ -611,8 +651,32 @@
     default_knobs();
     rt_max = 30;
     run_pool(200, 20000);
-    check_counters_exact("overflow");
+    check_counters("overflow");
   endtask
+
+  // Distinct idle pool keys with exactly two reads, or with overflow reads (reads above 2)
+  function automatic void pick_unused(ref entry_t chosen[$], input int count, input int reads_of);
+    read_t   reads[$];
+    result_t expected;
+    int      start;
+    bit      taken;
+    start = random_range(0, builder.pool.size() - 1);
+    for (int i = 0; i < builder.pool.size() && chosen.size() < count; i++) begin
+      entry_t entry = builder.pool[(start + i) % builder.pool.size()];
+      if (!key_idle(entry))
+        continue;
+      expected = builder.planned_lookup(entry.key, entry.table_id, reads);
+      if (reads_of == 2 ? reads.size() != 2 : reads.size() <= 2)
+        continue;
+      taken = 1'b0;
+      foreach (chosen[j])
+        taken |= chosen[j].key == entry.key && chosen[j].table_id == entry.table_id;
+      if (!taken)
+        chosen.push_back(entry);
+    end
+    if (chosen.size() < count)
+      fail($sformatf("only %0d of %0d idle pool keys of the kind needed", chosen.size(), count));
+  endfunction
 
   // Stalls of both output ports, and the second review's cases (a) and (c)
   task automatic test_stall();
@@ -654,12 +718,7 @@
     default_knobs();
 
     // Case (a): a request held on the port while four lookups need overflow reads
-    while (chained.size() < 4) begin
-      entry_t entry = builder.pool[random_range(0, builder.pool.size() - 1)];
-      expected = builder.planned_lookup(entry.key, entry.table_id, reads);
-      if (reads.size() > 2)
-        chained.push_back(entry);
-    end
+    pick_unused(chained, 4, 3);
     auto_deliver = 1'b0;
     rt_min       = 8;
     rt_max       = 8;
@@ -700,12 +759,7 @@
     auto_deliver = 1'b0;
     rt_max       = 8;
     chained.delete();
-    while (chained.size() < 150) begin
-      entry_t entry = builder.pool[random_range(0, builder.pool.size() - 1)];
-      expected = builder.planned_lookup(entry.key, entry.table_id, reads);
-      if (reads.size() == 2)
-        chained.push_back(entry);
-    end
+    pick_unused(chained, 150, 2);
     foreach (chained[i])
       tags.push_back(offer(chained[i].key, chained[i].table_id));
     foreach (tags[i]) begin
@@ -727,7 +781,7 @@
     wait_cycles(300);
     result_hold = 1'b0;
     wait_idle(30000);
-    check_counters_exact("stall");
+    check_counters("stall");
   endtask
 
   function automatic int busy_contexts();
@@ -806,7 +860,7 @@
     auto_deliver = 1'b1;
     rt_max       = 100;
     wait_idle(40000);
-    check_counters_exact("reuse");
+    check_counters("reuse");
   endtask
 
   // Strays and disabled tables (DR-5)
@@ -820,8 +874,7 @@
         // Idle context
         for (int attempt = 0; attempt < 64; attempt++) begin
           int c = random_range(0, CONTEXTS - 1);
-          if (outstanding[c][0] == 0 && outstanding[c][1] == 0
-              && cycle - context_last_request[c] > 32) begin
+          if (outstanding[c][0] == 0 && outstanding[c][1] == 0) begin
             stray.context_id = 8'(c);
             stray.candidate  = random32() & 1;
             strays.push_back(stray);
@@ -850,11 +903,31 @@
     endcase
   endfunction
 
+  // The injector is stopped through module variables, which a forked loop sees
+  bit stray_injection;
+  bit stray_injector_running;
+
+  task automatic stray_injector();
+    stray_injector_running = 1'b1;
+    while (stray_injection) begin
+      wait_cycles(random_range(20, 60));
+      if (stray_injection)
+        inject_stray(random_range(0, 2));
+    end
+    stray_injector_running = 1'b0;
+  endtask
+
+  task automatic stop_strays();
+    stray_injection = 1'b0;
+    while (stray_injector_running)
+      @(negedge clk);
+    wait_strays_sent();
+  endtask
+
   task automatic test_stray();
     bit [31:0]    value;
     lookup_record record;
     bit [15:0]    tag;
-    bit           running = 1'b1;
     bit           reading = 1'b0;
 
     builder.plan_tables();
@@ -867,13 +940,9 @@
     rt_max = 200;
 
     // Strays of each kind in traffic
+    stray_injection = 1'b1;
     fork
-      begin
-        while (running) begin
-          wait_cycles(random_range(20, 60));
-          inject_stray(random_range(0, 2));
-        end
-      end
+      stray_injector();
     join_none
     for (int i = 0; i < 400; i++) begin
       while (offers.size() > 32)
@@ -891,7 +960,7 @@
       end
     end
     wait_idle(40000);
-    traffic_on = 1'b0;
+    stop_strays();
     wait_cycles(100);
     wait_idle(1000);
 
@@ -931,7 +1000,7 @@
     run_pool(60, 10000);
     apb_write(12'h000, {31'd0, 1'b1});
     run_pool(60, 10000);
-    check_counters_exact("stray");
+    check_counters("stray");
   endtask
 
   // Every register, unmapped addresses and read-only writes
@@ -979,7 +1048,7 @@
         for (int c = 0; c < 8; c++)
           apb_read(12'(12'h200 + 4 * c), value);
     join
-    check_counters_exact("apb");
+    check_counters("apb");
   endtask
 
   // ===========================================================================
@@ -1009,12 +1078,11 @@
     check_all_registers(where);
     wait_drain();
     wait_idle(20000);
-    check_counters_exact(where);
+    check_counters(where);
     program_planned(tables);
   endtask
 
   task automatic test_reset_core();
-    bit        running;
     bit [31:0] value;
     bit [31:0] data;
     bit        error;
@@ -1051,13 +1119,13 @@
       // Accesses in the first cycle after the release
       fork
         apb_access(1'b1, 12'h044, 32'h0000_0F0F, data, error, aborted);
-        void'(offer(builder.pool[0].key, builder.pool[0].table_id));
+        offer_from_pool();
       join
       after_core_reset($sformatf("core reset %0d", round), 4);
     end
     default_knobs();
     run_pool(100, 20000);
-    check_counters_exact("reset_core");
+    check_counters("reset_core");
   endtask
 
   // What a descriptor register reads back after a write
@@ -1116,7 +1184,6 @@
   bit [31:0] last_written;
 
   task automatic test_reset_apb();
-    bit        running;
     bit        error;
     bit        aborted;
     realtime   completed;
@@ -1161,11 +1228,10 @@
 
     traffic_on = 1'b0;
     wait_idle(40000);
-    check_counters_exact("reset_apb");
+    check_counters("reset_apb");
   endtask
 
   task automatic test_reset_min();
-    bit        running;
     bit        error;
     bit        aborted;
     realtime   completed;
@@ -1227,7 +1293,7 @@
       end
       run_pool(60, 30000);
     end
-    check_counters_exact("reset_min");
+    check_counters("reset_min");
   endtask
 
   task automatic run_test(string name);
