@@ -92,7 +92,7 @@ early-legal: legal
 # checks, the floorplan check and the early sign-off run on legal positions
 .PHONY: ci
 ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-legal
 	$(MAKE) early-legal

@@ -32,6 +32,7 @@ Each figure names the run that made it (`runs/`) and the commit it ran on.
 | Sustained lookup rate | at most 4.0 cycles per lookup | 4.00 (bench run workload, round trips 8 to 1,000) | signoff bench, 50a4d17 |
 | Rate at a 1,023-cycle round trip | one lookup per four cycles | 4.02 (bench run rt1023), open | signoff bench, 50a4d17 |
 | Response register to result port | at most 6 cycles | 5 cycles (6 with four comparators), checked at the ports in every bench run | signoff bench, 50a4d17 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs pass; 99.7% lines, 99.2% branches; 29 of 30 and 19 of 20 mutants caught | signoff function checks, a4897be |
 | Cells | about 50,000 planned | 73,968 standard cells after synthesis, 74,887 placed | run-04, 6214ce0 |
 | SLVT share | at most 25% (plan: 15%) | 0.8% after placement | run-04, 6214ce0 |
 | Utilization | 52% on the routed design | 50.4% placed and legalized, routed not yet measured | run-04, 6214ce0 |
@@ -51,7 +52,7 @@ protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of `.ci/run`: lock, design, bench and mutants through `signoff`, the flow through global placement with its checks, the floorplan check and the early sign-off run |
+| `make ci` | the test command of `.ci/run`: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the floorplan check and the early sign-off run |
 | `make bench` | the bench on the RTL, as sign-off runs it |
 | `make bench-sc4` | the whole bench on a copy of the top with four slot comparators |
 | `make model` | the two protocol models (outside CI) |
@@ -64,4 +65,6 @@ their inputs changes.
 
 ## Status
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+Open items stand in `signoff/pending` with their figures and causes. The
+placed timing figure comes from commit 6214ce0; later commits change only
+the APB bridge's launch condition and the bench.
