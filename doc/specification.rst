@@ -983,7 +983,8 @@ run is selected by the plusarg ``+test=NAME``, and the runs are listed below.
 |                      | second review (DR-10 and DR-12 of the Natrolite-HPE Design Review).       |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=reuse``       | Every context held, then one released at a time. The released context     |
-|                      | must carry the next request, within 24 cycles.                            |
+|                      | carries the next request at the third edge after the edge that samples    |
+|                      | its last bucket's first beat.                                             |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=stray``       | Stray beats of each kind in traffic, a repeated candidate between the two |
 |                      | buckets of a lookup, counter reads, a disabled table enabled again.       |

@@ -56,7 +56,24 @@ module hpe_key_store (
   logic         write_pop;
   logic         write_slot;
 
-  assign write_slot = 1'(write_count - 2'(write_pop));
+  // Entries stay where they were written and two pointers move, so a pop,
+  // which follows the R0 decision, switches no entry's load enable
+  logic write_head;
+  logic write_tail;
+
+  assign write_slot = write_tail;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_head <= 1'b0;
+      write_tail <= 1'b0;
+    end else begin
+      if (write_pop)
+        write_head <= !write_head;
+      if (write_valid)
+        write_tail <= !write_tail;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -66,11 +83,6 @@ module hpe_key_store (
   end
 
   always_ff @(posedge clk) begin
-    if (write_pop) begin
-      write_queue_context[0] <= write_queue_context[1];
-      write_queue_key[0]     <= write_queue_key[1];
-      write_queue_record[0]  <= write_queue_record[1];
-    end
     if (write_valid) begin
       write_queue_context[write_slot] <= write_context;
       write_queue_key[write_slot]     <= write_key;
@@ -104,16 +116,25 @@ module hpe_key_store (
       park_count <= park_count + 3'(park_valid) - 3'(park_pop);
   end
 
+  logic [1:0] park_head;
+  logic [1:0] park_tail;
+
   always_ff @(posedge clk) begin
-    if (park_pop) begin
-      for (int entry = 0; entry < PARK_DEPTH - 1; entry++) begin
-        park_queue_context[entry] <= park_queue_context[entry + 1];
-        park_queue_data[entry]    <= park_queue_data[entry + 1];
-      end
+    if (reset) begin
+      park_head <= '0;
+      park_tail <= '0;
+    end else begin
+      if (park_pop)
+        park_head <= park_head + 2'd1;
+      if (park_valid)
+        park_tail <= park_tail + 2'd1;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (park_valid) begin
-      park_queue_context[2'(park_count - 3'(park_pop))] <= park_context;
-      park_queue_data[2'(park_count - 3'(park_pop))]    <= park_data;
+      park_queue_context[park_tail] <= park_context;
+      park_queue_data[park_tail]    <= park_data;
     end
   end
 
@@ -192,14 +213,11 @@ module hpe_key_store (
         record_addr <= read_context;
       end
       SLOT_WRITE: begin
-        key_addr     <= write_queue_context[0];
-        key_wdata    <= write_queue_key[0];
-        record_addr  <= write_queue_context[0];
-        record_wdata <= write_queue_record[0];
+        key_addr    <= write_queue_context[write_head];
+        record_addr <= write_queue_context[write_head];
       end
       SLOT_PARK: begin
-        record_addr  <= park_queue_context[0];
-        record_wdata <= park_queue_data[0];
+        record_addr <= park_queue_context[park_head];
       end
       SLOT_UNPARK_RESULT: begin
         record_addr <= unpark_result_context;
@@ -210,6 +228,13 @@ module hpe_key_store (
       default: begin
       end
     endcase
+  end
+
+  // The write data follow the queues' heads alone, in the order of the slot
+  // choice, and load in every cycle; only address and enables wait for it
+  always_ff @(posedge clk) begin
+    key_wdata    <= write_queue_key[write_head];
+    record_wdata <= write_count != '0 ? write_queue_record[write_head] : park_queue_data[park_head];
   end
 
   // ===========================================================================

@@ -22,7 +22,9 @@
     hpe_model  model;
     table_t    planned[8];
     entry_t    pool[$];
+    int        hop_clear_copies;
     bit [63:0] rng_state = 64'h9E37_79B9_7F4A_7C15;
+    bit [63:0] copy_state;
 
     function bit [31:0] random32();
       rng_state ^= rng_state << 13;
@@ -205,6 +207,37 @@
       put_bucket(t, index, bucket);
     endfunction
 
+    // Hop-clear copies draw from their own generator, so that the other runs keep their
+    // timing and only the table contents change
+    function bit [31:0] copy_random32();
+      if (copy_state == 0)
+        copy_state = rng_state ^ 64'h2545_F491_4F6C_DD1D;
+      copy_state ^= copy_state << 13;
+      copy_state ^= copy_state >> 7;
+      copy_state ^= copy_state << 17;
+      return copy_state[63:32] ^ copy_state[31:0];
+    endfunction
+
+    // A valid copy of the key in a home or successor slot whose hop bit is clear
+    function void add_hop_clear_copy(int t, bit [127:0] key);
+      bit        successor = copy_random32() & 1;
+      bit [31:0] index0    = index0_of(planned[t], key);
+      bit [31:0] index     = successor ? index1_of(planned[t], key) : index0;
+      bucket_t   bucket    = get_bucket(t, index);
+      int        start     = int'(copy_random32() % 4);
+      int        slot      = -1;
+      for (int i = 3; i >= 0; i--)
+        if (!slot_valid(bucket, (start + i) % 4))
+          slot = (start + i) % 4;
+      if (slot < 0)
+        return;
+      bucket = set_slot(bucket, slot, key, {copy_random32(), copy_random32() | 32'd1}, 1'b1);
+      put_bucket(t, index, bucket);
+      bucket = get_bucket(t, index0);
+      put_bucket(t, index0, set_hop_bit(bucket, 4 * successor + slot, 1'b0));
+      hop_clear_copies++;
+    endfunction
+
     function void fill_bucket(int t, bit [31:0] index);
       add_decoys(t, index, 4, random128());
     endfunction
@@ -269,10 +302,14 @@
           add_decoys(t, index0_of(planned[t], key), 1, key);
         if (chance(15))
           add_invalid_copy(t, index1_of(planned[t], key), key);
+        if (planned[t].hopscotch && copy_random32() % 4 == 0)
+          add_hop_clear_copy(t, key);
         if (chain_percent > 0 && where <= PLACE_CANDIDATE1 && chance(chain_percent))
           void'(chain_index(t, index0_of(planned[t], key), random_range(1, 4)));
         pool.push_back('{key, 3'(t)});
       end
+      $display("bench: pool of %0d keys, %0d copies behind a clear hop bit so far", pool.size(),
+               hop_clear_copies);
     endfunction
   endclass
 
@@ -792,12 +829,21 @@
     return busy;
   endfunction
 
+  // Edge E samples the last beat 0, so R0 holds it and the context is released in the
+  // cycle after E. The context is attached in the next cycle, which loads its first request
+  // into the request register at edge E + 2, and with req_ready high the port takes the
+  // request at edge E + 3. The design gives exactly 3 on every round, and a release at the
+  // join's outcome instead of at R0 would give 8.
+  localparam int REUSE_EDGES = 3;
+
   // Every context held, then one released at a time (DR-1)
   task automatic test_reuse();
     longint quiet_since;
     longint seen_requests;
     int     context_id;
     longint released;
+    longint reuse_edges;
+    longint reuse_slowest = 0;
 
     builder.plan_tables();
     program_planned(2);
@@ -851,11 +897,15 @@
       if (last_request_context != context_id)
         fail($sformatf("context %0d released, next request on context %0d",
                        context_id, last_request_context));
-      if (last_request_cycle - released > 24)
-        fail($sformatf("context %0d reused %0d cycles after its release",
-                       context_id, last_request_cycle - released));
+      reuse_edges = last_request_cycle - record.final_cycle;
+      if (reuse_edges != REUSE_EDGES)
+        fail($sformatf("context %0d requested again %0d edges after its last beat 0, expected %0d",
+                       context_id, reuse_edges, REUSE_EDGES));
+      reuse_slowest = reuse_edges > reuse_slowest ? reuse_edges : reuse_slowest;
       wait_cycles(40);
     end
+    $display("bench: released context requested again at most %0d edges after its last beat 0",
+             reuse_slowest);
 
     auto_deliver = 1'b1;
     rt_max       = 100;

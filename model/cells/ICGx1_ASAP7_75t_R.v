@@ -14,9 +14,13 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
+  /* verilator lint_off LATCH */
+
   always @(*)
     if (!CLK)
       enable_latch = ENA | SE;
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latch;
 
