@@ -38,3 +38,16 @@ get tests of their own.
 ``make bench-sc4`` ran the same eleven runs on a copy of the top with four
 slot comparators: all pass. The bench's ``reset_apb`` run fails with
 ``+seed=6`` (listed in signoff/pending); seeds 1 to 5 and 7 to 12 pass.
+
+The same checks ran again on commit 0e27259, after the two new tests and the
+key-store queue change: all five pass, lines 99.7%, branches 99.2%, mutants
+caught 96.7% of 30 and 100% of 20 in control logic. One survivor is left:
+
+.. code-block:: text
+
+   note: survivor 25 (all): rtl/hpe_join.sv:200: the value after 'if (valid_r3) begin' stuck at 0, in the logic of u_join.join_hopscotch
+
+That register feeds only the hopscotch bit of the record that an overflow
+read writes, and an overflow bucket matches on valid bit and key alone, so
+no port can show the change. It stays listed here as a survivor that no
+test reaches.

@@ -28,13 +28,13 @@ Each figure names the run that made it (`runs/`) and the commit it ran on.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 925.9 ps at SS with 28 ps setup uncertainty and 5% OCV | placed WNS -11.9 ps, TNS -0.67 ns (target after placement: -46 ps) | run-04, 6214ce0 |
+| Core clock | 925.9 ps at SS with 28 ps setup uncertainty and 5% OCV | placed WNS -2.0 ps, TNS -0.005 ns (target after placement: -46 ps) | run-07, 0e27259 |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 4.00 (bench run workload, round trips 8 to 1,000) | signoff bench, 50a4d17 |
 | Rate at a 1,023-cycle round trip | one lookup per four cycles | 4.02 (bench run rt1023), open | signoff bench, 50a4d17 |
 | Response register to result port | at most 6 cycles | 5 cycles (6 with four comparators), checked at the ports in every bench run | signoff bench, 50a4d17 |
-| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs pass; 99.7% lines, 99.2% branches; 29 of 30 and 19 of 20 mutants caught | signoff function checks, a4897be |
-| Cells | about 50,000 planned | 73,968 standard cells after synthesis, 74,887 placed | run-04, 6214ce0 |
-| SLVT share | at most 25% (plan: 15%) | 0.8% after placement | run-04, 6214ce0 |
+| Bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs pass; 99.7% lines, 99.2% branches; 29 of 30 and 20 of 20 mutants caught | signoff function checks, 0e27259 |
+| Cells | about 50,000 planned | about 74,000 standard cells after synthesis, 74,150 placed | run-07, 0e27259 |
+| SLVT share | at most 25% (plan: 15%) | 0.1% after placement | run-07, 0e27259 |
 | Utilization | 52% on the routed design | 50.4% placed and legalized, routed not yet measured | run-04, 6214ce0 |
 | Outline | about 1.3:1, taller than wide | core 242.35 x 314.82 um (1.30) | run-04, 6214ce0 |
 | Static IR drop | 3% per rail | not analysed yet | |
@@ -65,6 +65,4 @@ their inputs changes.
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures and causes. The
-placed timing figure comes from commit 6214ce0; later commits change only
-the APB bridge's launch condition and the bench.
+Open items stand in `signoff/pending` with their figures and causes. 
