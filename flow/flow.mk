@@ -1,6 +1,6 @@
 # =============================================================================
 # flow.mk
-# Physical flow targets from synthesis to placement
+# Physical flow targets from synthesis to GDS
 # =============================================================================
 
 HPE_ROOT             := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -35,6 +35,12 @@ HPE_SLOW_LIB_FILES := $(sort $(foreach vt,LVT SLVT RVT,$(wildcard $(ASAP7_LIB_DI
                       $(ASAP7_LIB_DIR)/fakeram7_64x256.lib \
                       $(ASAP7_LIB_DIR)/fakeram_256x128.lib
 
+# The macros have a typical view only, which serves both corners.
+HPE_FAST_LIB_FILES := $(sort $(foreach vt,LVT SLVT RVT,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
+                      $(ASAP7_LIB_DIR)/fakeram7_64x256.lib \
+                      $(ASAP7_LIB_DIR)/fakeram_256x128.lib
+HPE_FAST_LIB_FILES := $(filter-out %_250407.lib.gz,$(HPE_FAST_LIB_FILES))
+
 # Synthesis maps to LVT alone. SLVT is left to setup repair after placement,
 # which keeps it to the critical paths and within the specification's share.
 # RVT serves the instantiated clock gate and the port driver of the
@@ -44,7 +50,7 @@ HPE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_7
 # After synthesis the scan flip-flops may be sized.
 HPE_PLACE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
 
-export HPE_ROOT HPE_LEF_FILES HPE_SLOW_LIB_FILES HPE_DONT_USE HPE_PLACE_DONT_USE FLOW_BUILD
+export HPE_ROOT HPE_LEF_FILES HPE_SLOW_LIB_FILES HPE_FAST_LIB_FILES HPE_DONT_USE HPE_PLACE_DONT_USE FLOW_BUILD
 
 # -----------------------------------------------------------------------------
 # Stage runner
@@ -136,6 +142,41 @@ place: global-place
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/place.tcl,$(HPE_PLACE_DONT_USE))
 
 # -----------------------------------------------------------------------------
+# Scan chains, clock tree and routing
+# -----------------------------------------------------------------------------
+
+.PHONY: scan-stitch
+scan-stitch: place
+	$(call hpe_stage,scan_stitch,$(FLOW_BUILD)/place/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/scan_stitch.tcl $(HPE_ROOT)/flow/report_timing.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/scan_stitch.tcl,$(HPE_PLACE_DONT_USE))
+
+.PHONY: cts
+cts: scan-stitch
+	$(call hpe_stage,cts,$(FLOW_BUILD)/scan_stitch/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/cts.tcl $(HPE_ROOT)/flow/report_timing.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/cts.tcl,$(HPE_PLACE_DONT_USE))
+
+.PHONY: global-route
+global-route: cts
+	$(call hpe_stage,global_route,$(FLOW_BUILD)/cts/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/global_route.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/global_route.tcl,$(HPE_PLACE_DONT_USE))
+
+.PHONY: route
+route: global-route
+	$(call hpe_stage,route,$(FLOW_BUILD)/global_route/stamp $(FLOW_TCL) $(SDC_FILES) \
+	  $(HPE_ROOT)/flow/route.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/route.tcl)
+
+.PHONY: final
+final: route
+	$(call hpe_stage,final,$(FLOW_BUILD)/route/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/finish.tcl \
+	  $(HPE_ROOT)/flow/stream_gds.py, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/finish.tcl && \
+	  $(PYTHON_EXE) $(HPE_ROOT)/flow/stream_gds.py)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -162,6 +203,15 @@ check-floorplan-fault: legal
 .PHONY: check-floorplan-legal
 check-floorplan-legal: legal
 	HPE_CHECK_ODB=$(FLOW_BUILD)/legal/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check-scan
+check-scan: scan-stitch
+	HPE_CHECK_ODB=$(FLOW_BUILD)/scan_stitch/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_scan.tcl
+
+# Hold in scan shift at both corners, on the tree or the final database
+.PHONY: shift-timing
+shift-timing:
+	HPE_SHIFT_STAGE=$(or $(HPE_SHIFT_STAGE),final) $(OPENROAD_RUN) $(HPE_ROOT)/flow/shift_timing.tcl
 
 .PHONY: check-floorplan
 check-floorplan: place

@@ -7,11 +7,21 @@ set flow_build $::env(FLOW_BUILD)
 set hpe_root   $::env(HPE_ROOT)
 set asap7_dir  $::env(FLOW_HOME)/platforms/asap7
 
-# Slow corner views
+# Slow corner views, and the fast ones for stages that set hpe_corners
 # The kit's combinational libraries carry timing groups on output pins.
 suppress_message STA 1212
-foreach lib $::env(HPE_SLOW_LIB_FILES) {
-  read_liberty $lib
+if {[info exists hpe_corners]} {
+  define_corners slow fast
+  foreach lib $::env(HPE_SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(HPE_FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(HPE_SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 # Routing layers and parasitics, once a design is loaded

@@ -11,9 +11,10 @@ Runs
 Each run below was made with the commands of the top-level Makefile at the
 commit named, on 8 threads. A run that decided something has a record of its
 own in this folder. Timing is at the SS corner with 5% OCV, 28 ps setup
-uncertainty and the macros' 10% derate, on placement parasitics, and rests on
-the macros' typical-only Liberty, so it is an estimate. Hold, overflow and
-DRC are not measured before the clock tree and routing, and read n/a.
+uncertainty and the macros' 10% derate, on placement parasitics unless the
+stage is routed, and rests on the macros' typical-only Liberty, so it is an
+estimate. Hold, overflow and DRC are not measured before the clock tree and
+routing, and read n/a.
 
 The table lists every run in order.
 
@@ -24,7 +25,18 @@ run-01  (note 1)    placed     -175.0        -438.0        n/a     n/a       n/a
 run-02  4f42d19     placed     -231.4        -494.8        n/a     n/a       n/a    10,646.4 (77,231 cells)
 run-03  12d7b04     placed     -119.8        -229.6        n/a     n/a       n/a    10,684.1 (77,404 cells)
 run-04  6214ce0     placed     -11.9         -0.67         n/a     n/a       n/a    10,416.3 (74,887 cells)
+run-05  (note 2)    tree       -26.5         -5.31         +10.0   n/a       n/a    11,183.4 (81,372 cells)
+run-05  (note 2)    tree       -24.2         -5.74         +9.7    n/a       n/a    11,153.1 (80,123 cells)
+run-06  (note 2)    global     -110.0        -121.5        +10.0   0         n/a    11,176.0 (80,348 cells)
+run-07  0e27259     placed     -2.0          -0.005        n/a     n/a       n/a    10,265.2 (74,150 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
+
+From run 05 on, hold is the worst hold slack at FF, and cell counts leave
+out the tap cells. Setup at the global route stage rests on its own
+parasitics.
 
 Note 1: run-01 ran on the first complete RTL before it was committed. Its
 control units differ from 4f42d19 only in hpe_addr, which 4f42d19 changes.
+
+Note 2: runs 05 and 06 ran the scan, tree and routing stages on the placed
+database of run 04 (RTL of 6214ce0) before those stages were committed.

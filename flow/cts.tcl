@@ -1,0 +1,106 @@
+# =============================================================================
+# cts.tcl
+# Clock trees and timing repair at both corners
+# =============================================================================
+
+read_db $::env(FLOW_BUILD)/scan_stitch/natrolite_hpe.odb
+set hpe_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set_layer_settings
+read_sdc $hpe_root/constraints/natrolite_hpe.flow.sdc
+set_dont_use $::env(HPE_PLACE_DONT_USE)
+set_max_fanout 32 [current_design]
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# =============================================================================
+# Trees
+# =============================================================================
+
+# Clock wires are estimated on M5, where the tree is routed, in place of the
+# kit's mean of all layers.
+set_wire_rc -clock -layer M5
+
+clock_tree_synthesis \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable \
+  -balance_levels \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Macro clocks
+# =============================================================================
+
+# The builder gives the macros a tree of their own, which is shallower than
+# the register tree, so the macros are clocked ahead of the registers. That
+# lead at FF meets the macros' input hold without delay cells. The corner
+# report gives it for each macro.
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set report_stage tree
+source [file join [file dirname [info script]] report_corners.tcl]
+
+# =============================================================================
+# Repair at both corners
+# =============================================================================
+
+# Port budgets follow the tree from here, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $hpe_root/constraints/natrolite_hpe.flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The kit's hold buffers (HB*xp67) are kept from synthesis and placement by
+# the xp pattern. They are freed here, where hold repair needs them.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L
+                                */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+
+repair_timing -setup -setup_margin 0 -max_passes 5
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Registers and buffers that drive macro inputs stay out of SLVT, so the
+# lead covers their fast clock-to-output.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      set master [[$driver getInst] getMaster]
+      if {![$driver isOutputSignal] || ![string match *_ASAP7_75t_SL [$master getName]]} {
+        continue
+      }
+      set lvt [$db findMaster [regsub {_SL$} [$master getName] _L]]
+      if {$lvt ne "NULL"} {
+        [$driver getInst] swapMaster $lvt
+        incr swapped
+      }
+    }
+  }
+}
+puts "cts: $swapped macro input drivers swapped from SLVT to LVT"
+estimate_parasitics -placement
+
+set report_stage cts
+source [file join [file dirname [info script]] report_timing.tcl]
+source [file join [file dirname [info script]] report_corners.tcl]
+
+global_connect
+write_db $flow_build/cts/natrolite_hpe.odb
+write_sdc $flow_build/cts/natrolite_hpe.sdc
