@@ -71,10 +71,10 @@ covers it. A row reads not yet covered where no run has checked it so far.
 |       | there.                          |          | is 2,048. Stray beats are   |                                 |
 |       |                                 |          | dropped and counted.        |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-6  | Case analysis on ``scan_en`` in | medium   | The flow's constraints      | not yet covered (sign-off hold  |
-|       | the flow's constraints hides    |          | leave ``scan_en`` and       | slack in mode ``shift`` at FF,  |
-|       | either all scan-in hops, about  |          | ``scan_mode`` free. Only    | which needs the clock tree)     |
-|       | 2,200 hold buffers' worth, or   |          | the sign-off mode files set |                                 |
+| DR-6  | Case analysis on ``scan_en`` in | medium   | The flow's constraints      | run-05: hold in mode ``shift``  |
+|       | the flow's constraints hides    |          | leave ``scan_en`` and       | at FF +9.9 ps on the clock-tree |
+|       | either all scan-in hops, about  |          | ``scan_mode`` free. Only    | database. Sign-off on a routed  |
+|       | 2,200 hold buffers' worth, or   |          | the sign-off mode files set | database is not yet covered.    |
 |       | every clock-gated register from |          | them.                       |                                 |
 |       | repair until sign-off.          |          |                             |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
@@ -86,10 +86,10 @@ covers it. A row reads not yet covered where no run has checked it so far.
 |       |                                 |          |                             | random and all-ones starts is   |
 |       |                                 |          |                             | not yet covered.                |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-8  | A 50 ps advance of the macro    | medium   | The advance is set at FF,   | not yet covered (sign-off hold  |
-|       | clock, set at SS, is about 30   |          | at least 50 ps there and    | at FF at every macro input, and |
-|       | ps at FF, where tree delay is   |          | about 85 ps at SS.          | the count of hold cells there,  |
-|       | about 0.59 of that at SS. Macro |          | Registers that drive macro  | which need the clock tree)      |
+| DR-8  | A 50 ps advance of the macro    | medium   | The advance is set at FF,   | run-05 and run-06: advance at   |
+|       | clock, set at SS, is about 30   |          | at least 50 ps there and    | FF -22 to +36 ps after the      |
+|       | ps at FF, where tree delay is   |          | about 85 ps at SS.          | tree, short of 50 ps, and 183   |
+|       | about 0.59 of that at SS. Macro |          | Registers that drive macro  | hold cells at macro inputs.     |
 |       | input hold then has about 3 ps  |          | inputs are not SLVT.        |                                 |
 |       | of slack over 4,500 inputs,     |          |                             |                                 |
 |       | negative with SLVT drivers.     |          |                             |                                 |
