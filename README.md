@@ -18,7 +18,9 @@ record macros.
 
 <img src="runs/images/placed.png" width="260" alt="placed layout">
 
-The design is **not signed off**. It is placed, not yet clocked or routed.
+The design is **not signed off**. It is placed within its placed-timing
+target; the clock tree and global routing have run, detailed routing has
+not completed.
 The specification is `doc/specification.rst`, the port-level reference is
 `doc/interface.rst`, and the review findings are in `doc/design_review.rst`.
 
@@ -65,4 +67,8 @@ their inputs changes.
 
 ## Status
 
-Open items stand in `signoff/pending` with their figures and causes. 
+Open items stand in `signoff/pending` with their figures and causes. The
+back-end stages after placement (scan stitching, clock tree, global and
+detailed routing, fill, GDS) are written and have run through global routing
+(runs 05 and 06); no routed database, GDS or full sign-off run is recorded
+yet. `.ci/run` takes about 14 minutes on 8 threads from a clean checkout. 
