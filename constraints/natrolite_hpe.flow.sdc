@@ -21,3 +21,12 @@ set_multicycle_path -hold  9  -from [get_ports {scan_en scan_mode}]
 # bound would otherwise hold them to one core period.
 set_max_delay -ignore_clock_latency [expr {10 * $core_period}] \
   -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+
+# With scan_mode free, the reset pins also reach every register through the
+# synchronizers' bypass, which serves only in test at the shift period. Those
+# paths get the same ten core periods; the wire to each synchronizer's first
+# stage keeps the one-period crossing bound of the interfaces file, since a
+# -from -to exception takes precedence over a -from one.
+set_max_delay -ignore_clock_latency [expr {10 * $core_period}] -from [get_ports {rst_n presetn}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}] \
+  -to [get_pins {u_core_reset/sync_first*/D u_apb_reset/sync_first*/D}]

@@ -206,7 +206,7 @@ check-floorplan-legal: legal
 
 .PHONY: check-scan
 check-scan: scan-stitch
-	HPE_CHECK_ODB=$(FLOW_BUILD)/scan_stitch/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_scan.tcl
+	HPE_CHECK_ODB=$(FLOW_BUILD)/$(or $(HPE_CHECK_STAGE),scan_stitch)/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_scan.tcl
 
 # Hold in scan shift at both corners, on the tree or the final database
 .PHONY: shift-timing

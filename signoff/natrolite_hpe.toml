@@ -3,14 +3,20 @@
 # Sign-off configuration of the Natrolite-HPE block
 # ==============================================================================
 
-include  = "signoff/natrolite_hpe.limits.toml"
+include  = ["signoff/natrolite_hpe.limits.toml", "signoff/natrolite_hpe.sources.toml"]
 design   = "design.json"
 patience = 4
 
+# The flow's build folder and its final stage; a run on an earlier database
+# names them with -D (for example -D stage=global_route).
+[vars]
+flow  = "build/flow"
+stage = "final"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
+synth = "$flow/synth/natrolite_hpe.v"
+odb   = "$flow/$stage/natrolite_hpe.odb"
+gds   = "$flow/$stage/natrolite_hpe.gds"
 
 # ==============================================================================
 # Modes
@@ -70,3 +76,28 @@ name      = "apb_*"
 modes     = ["shift"]
 input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
+
+# ==============================================================================
+# Clock and reset crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.bridge_req", "u_regs.bridge_ack"]
+reason = "request and acknowledge of the four-phase register bridge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, asserted and released through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.bridge_write", "u_apb.bridge_addr", "u_apb.bridge_wdata"]
+reason = "held stable while the request is up, and used only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
+reason = "held stable while the acknowledge is up, and used only behind the synchronized acknowledge"
