@@ -9,6 +9,8 @@ CONFIG  := signoff/natrolite_hpe.toml
 THREADS ?= 8
 
 include flow/flow.mk
+include scripts/sim_checks.mk
+include scripts/layout_checks.mk
 
 .DEFAULT_GOAL := help
 
@@ -96,3 +98,33 @@ ci:
 	$(MAKE) flow-ci
 	$(MAKE) check-floorplan-legal
 	$(MAKE) early-legal
+
+# =============================================================================
+# Full sign-off
+# =============================================================================
+
+# The whole flow to GDS, the sign-off command, then the project's own checks.
+# Every check runs even when an earlier one fails, and the target fails if
+# any did.
+SIGNOFF_OUT    = build/signoff/natrolite_hpe
+PROJECT_CHECKS = check-scan check-scan-shift check-xprop check-layout check-clocks shift-timing \
+                 check-scan-shift-fault check-xprop-fault check-layout-fault check-clocks-fault
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check HPE_CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# Renews runs/signoff.csv from a whole run
+.PHONY: signoff-record
+signoff-record: final
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) --record
+
+.PHONY: feed-points
+feed-points: floorplan
+	HPE_CHECK_ODB=$(FLOW_BUILD)/power/natrolite_hpe.odb HPE_FEED_POINTS=signoff/natrolite_hpe.sources.toml \
+	  $(OPENROAD_RUN) scripts/feed_points.tcl

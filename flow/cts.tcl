@@ -50,82 +50,10 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# =============================================================================
-# Macro clocks
-# =============================================================================
+# The register tree is saved, so that the macro tree can be redone alone.
+write_db $flow_build/cts/registers.odb
 
-# Each macro is hung on the nearest net of the register tree whose driver's
-# output arrives at FF between hpe_lead_min and hpe_lead_max ahead of the
-# mean register arrival. The lead meets the macros' input hold without delay
-# cells (the plan's section on the clock tree asks for at least 50 ps at FF);
-# the minimum leaves room for the wire from that driver to the macro pin.
-set hpe_lead_min 60e-12
-set hpe_lead_max 110e-12
-
-lassign [::clock_arrival::measure clk] clock_name register_pins register_mean
-set mean_fast [dict get $register_mean fast]
-
-proc pin_center {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Tree nets with their driver's location and FF arrival in clk
-set tree_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if {![dict exists $arrivals clk fast]} {
-    continue
-  }
-  lappend tree_nets [list $net [pin_center $driver] [dict get $arrivals clk fast]]
-}
-puts "cts: [llength $tree_nets] buffered nets in the clk tree, mean register arrival at FF\
-  [format %.1f [expr {$mean_fast * 1e12}]] ps"
-
-foreach entry $macro_clock_pins {
-  lassign $entry iterm old_net
-  lassign [pin_center $iterm] mx my
-  set best ""
-  set best_distance 0
-  foreach pass {window below} {
-    foreach tree_net $tree_nets {
-      lassign $tree_net net location arrival
-      set lead [expr {$mean_fast - $arrival}]
-      if {$lead < $hpe_lead_min || ($pass eq "window" && $lead > $hpe_lead_max)} {
-        continue
-      }
-      set distance [expr {abs([lindex $location 0] - $mx) + abs([lindex $location 1] - $my)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $tree_net
-        set best_distance $distance
-      }
-    }
-    if {$best ne ""} {
-      break
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no tree net leads the registers by [expr {$hpe_lead_min * 1e12}] ps at FF for [[$iterm getInst] getName]"
-  }
-  lassign $best net location arrival
-  $iterm connect $net
-  puts [format "cts: %-56s on %-28s driver lead %.1f ps at FF, %.1f um away" [[$iterm getInst] getName] \
-    [$net getName] [expr {($mean_fast - $arrival) * 1e12}] [ord::dbu_to_microns $best_distance]]
-}
-estimate_parasitics -placement
+source [file join [file dirname [info script]] macro_clock.tcl]
 
 set report_stage tree
 source [file join [file dirname [info script]] report_corners.tcl]

@@ -154,7 +154,7 @@ scan-stitch: place
 .PHONY: cts
 cts: scan-stitch
 	$(call hpe_stage,cts,$(FLOW_BUILD)/scan_stitch/stamp $(FLOW_TCL) $(SDC_FILES) \
-	  $(HPE_ROOT)/flow/cts.tcl $(HPE_ROOT)/flow/report_timing.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(HPE_ROOT)/flow/cts.tcl $(HPE_ROOT)/flow/macro_clock.tcl $(HPE_ROOT)/flow/report_timing.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/cts.tcl,$(HPE_PLACE_DONT_USE))
 
 .PHONY: global-route

@@ -34,11 +34,11 @@ source [file join [file dirname [info script]] report_corners.tcl]
 # Repair
 # =============================================================================
 
-# Setup repair on these parasitics ran for minutes without progress, and
-# setup reads some tens of picoseconds better once routed, so only hold and
-# slew are repaired here.
+# Setup repair is bounded to a few passes, because setup reads some tens of
+# picoseconds better once routed. Hold is repaired after it.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -max_passes 3
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_repaired.rpt
