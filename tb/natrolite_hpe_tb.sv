@@ -233,6 +233,7 @@ module natrolite_hpe_tb;
   longint         apb_low_edges;
   longint         apb_high_edges;
   bit             apb_reset_seen;
+  bit             apb_checks_on;
 
   // Port history
   bit             result_stalled;
@@ -1011,7 +1012,12 @@ module natrolite_hpe_tb;
       apb_low_edges = 0;
       apb_high_edges++;
     end
-    if (apb_reset_seen && (low_before >= 3 || (low_before == 0 && high_before < 4))
+    if (apb_reset_seen && apb_high_edges > 4)
+      apb_checks_on = 1'b1;
+
+    // From a random start the first reset must act before apb_pready is
+    // judged, as on the core side.
+    if (apb_checks_on && (low_before >= 3 || (low_before == 0 && high_before < 4))
         && apb_pready !== 1'b0)
       fail("apb_pready not low while the APB side is in reset");
   end
