@@ -29,8 +29,8 @@ run-05  (note 2)    tree       -26.5         -5.31         +10.0   n/a       n/a
 run-05  (note 2)    tree       -24.2         -5.74         +9.7    n/a       n/a    11,153.1 (80,123 cells)
 run-06  (note 2)    global     -110.0        -121.5        +10.0   0         n/a    11,176.0 (80,348 cells)
 run-07  0e27259     placed     -2.0          -0.005        n/a     n/a       n/a    10,265.2 (74,150 cells)
-run-08  361adba     tree       +0.6          0.0           +9.9    n/a       n/a    11,065.8 (85,461 cells)
-run-08  361adba     global     -2.7          -0.012        +3.9    0         n/a    11,096.5 (85,743 cells)
+run-08  361adba     tree       +0.6          0.0           +9.9    n/a       n/a    10,841.2 (77,760 cells)
+run-08  361adba     global     -2.7          -0.012        +3.9    0         n/a    10,872.0 (78,042 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave

@@ -53,8 +53,7 @@ setup repair there left nine endpoints within 2.7 ps:
    corners (global_route_repaired): setup SS -2.7 / -12.2 ps, hold FF 3.9 / 0.0 ps,
      hold SS 13.8 ps, lead FF 51.2 ps, 85743 cells, 51.3% utilization, 2268 hold cells (0 at macros)
 
-The table compares the stages with runs 05 and 06 (setup at SS, hold at FF,
-cells without taps).
+The table compares the stages with runs 05 and 06 (setup at SS, hold at FF).
 
 ==================  =========  ==========  ========  ========  ==========  ===========  ==========
 Stage               WNS (ps)   TNS (ns)    Hold      Overflow  Hold cells  Macro lead   Skew SS
