@@ -91,11 +91,14 @@ early-legal: legal
 	signoff run $(CONFIG) --early build/flow/legal/natrolite_hpe.odb --out build/signoff/early -j $(THREADS)
 
 # CI: the function checks, then the flow through global placement with its
-# checks, the floorplan check and the early sign-off run on legal positions
+# checks, the four-state reset simulation of the synthesized netlist, the
+# floorplan check and the early sign-off run on legal positions
 .PHONY: ci
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 	$(MAKE) flow-ci
+	$(MAKE) check-xprop
+	$(MAKE) check-xprop-fault
 	$(MAKE) check-floorplan-legal
 	$(MAKE) early-legal
 
