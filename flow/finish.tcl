@@ -9,6 +9,18 @@ source [file join [file dirname [info script]] setup.tcl]
 set_layer_settings
 
 # =============================================================================
+# Filler cells
+# =============================================================================
+
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires. Each Vt flavour needs its own, since a filler must
+# match the implant of its neighbours.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+                  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+# =============================================================================
 # Views
 # =============================================================================
 
@@ -39,6 +51,23 @@ write_sdc $flow_build/final/natrolite_hpe.sdc
 set report_stage final
 source [file join [file dirname [info script]] report_timing.tcl]
 source [file join [file dirname [info script]] report_corners.tcl]
+
+# Hold at the macro inputs at FF, which the macros' clock lead must meet
+set macro_inputs {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend macro_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+report_checks -path_delay min -scenes fast -to $macro_inputs -group_path_count 3 -digits 1 \
+  > $flow_build/reports/final_macro_hold.rpt
+report_checks -path_delay min -scenes fast -to $macro_inputs -group_path_count 20 -format end -digits 1 \
+  > $flow_build/reports/final_macro_hold_endpoints.rpt
 
 # =============================================================================
 # Picture

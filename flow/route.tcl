@@ -1,6 +1,6 @@
 # =============================================================================
 # route.tcl
-# Detailed routing, antenna check and filler cells
+# Detailed routing and antenna check
 # =============================================================================
 
 read_db $::env(FLOW_BUILD)/global_route/natrolite_hpe.odb
@@ -21,15 +21,5 @@ detailed_route \
 # show that nothing was skipped.
 set antenna_nets [check_antennas]
 puts "route: $antenna_nets antenna violations"
-
-# =============================================================================
-# Filler cells
-# =============================================================================
-
-# Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
-global_connect
-check_placement -verbose
 
 write_db $flow_build/route/natrolite_hpe.odb
