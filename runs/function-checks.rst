@@ -51,3 +51,26 @@ That register feeds only the hopscotch bit of the record that an overflow
 read writes, and an overflow bucket matches on valid bit and key alone, so
 no port can show the change. It stays listed here as a survivor that no
 test reaches.
+
+After gate-level simulation found the bench judging ``apb_pready`` at the
+first ``pclk`` edge of the power-up reset (run 09), the APB side's reset
+check waits for its first reset to end, as the core side's does. The checks
+ran again on commit 6d05151: bench, coverage (lines 99.7%, branches 99.2%)
+and mutants pass, with 28 of 30 caught over all modules and 20 of 20 in
+control logic. Gate simulation then passed all 22 runs on the synthesized
+and globally routed netlists. The redrawn set holds a second survivor:
+
+.. code-block:: text
+
+   note: survivor 21 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_bucket_store.macro_write (Yosys's $memwr_v2, pin ADDR, bit 0 of 2)
+
+The write of bank 1, lane 2's write enable lands in bank 0's entry, so bank
+1, lane 2 keeps its start value. From a start of ones that macro writes on
+every access. The macros read before they write, and every join read of a
+row follows writes of all four lanes of that row for the same lookup, so
+the stray writes change only rows that are rewritten before their next read,
+and no port shows them. From a start of zeros the lane is never written,
+and the workload run fails (``+verilator+rand+reset+0``, first mismatch at
+cycle 2,368), but the mutant runs start from ones. The
+survivor stays listed. A test that reads a row twice between writes would
+catch it, and the design never does that.
