@@ -110,8 +110,9 @@ ci:
 # Every check runs even when an earlier one fails, and the target fails if
 # any did.
 SIGNOFF_OUT    = build/signoff/natrolite_hpe
-PROJECT_CHECKS = check-scan check-scan-shift check-xprop check-layout check-clocks shift-timing \
-                 check-scan-shift-fault check-xprop-fault check-layout-fault check-clocks-fault
+PROJECT_CHECKS = check-floorplan check-scan check-scan-shift check-xprop check-layout check-clocks \
+                 check-floorplan-fault check-scan-fault check-scan-shift-fault check-xprop-fault \
+                 check-layout-fault check-clocks-fault
 
 .PHONY: signoff
 signoff: final

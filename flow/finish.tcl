@@ -3,7 +3,7 @@
 # Final database, netlist, extraction and timing report
 # =============================================================================
 
-read_db $::env(FLOW_BUILD)/route/natrolite_hpe.odb
+read_db $::env(FLOW_BUILD)/eco/natrolite_hpe.odb
 set hpe_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set_layer_settings

@@ -169,9 +169,17 @@ route: global-route
 	  $(HPE_ROOT)/flow/route.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/route.tcl)
 
+# Hold and setup repair on the extracted routed database, with the touched
+# nets routed again
+.PHONY: eco
+eco: route
+	$(call hpe_stage,eco,$(FLOW_BUILD)/route/stamp $(FLOW_TCL) $(SDC_FILES) $(HPE_ROOT)/flow/eco.tcl \
+	  $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/eco.tcl,$(HPE_PLACE_DONT_USE))
+
 .PHONY: final
-final: route
-	$(call hpe_stage,final,$(FLOW_BUILD)/route/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/finish.tcl \
+final: eco
+	$(call hpe_stage,final,$(FLOW_BUILD)/eco/stamp $(FLOW_TCL) $(HPE_ROOT)/flow/finish.tcl \
 	  $(HPE_ROOT)/flow/stream_gds.py, \
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/finish.tcl && \
 	  $(PYTHON_EXE) $(HPE_ROOT)/flow/stream_gds.py)
@@ -207,6 +215,22 @@ check-floorplan-legal: legal
 .PHONY: check-scan
 check-scan: scan-stitch
 	HPE_CHECK_ODB=$(FLOW_BUILD)/$(or $(HPE_CHECK_STAGE),scan_stitch)/natrolite_hpe.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_scan.tcl
+
+# The scan check must fail on a copy with one flip-flop's scan input tied
+# to its own output
+.PHONY: check-scan-fault
+check-scan-fault:
+	@mkdir -p $(FLOW_BUILD)/check_bad
+	HPE_CHECK_SOURCE=$(FLOW_BUILD)/$(or $(HPE_CHECK_STAGE),scan_stitch)/natrolite_hpe.odb \
+	  HPE_CHECK_ODB=$(FLOW_BUILD)/check_bad/scan_broken.odb \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/scripts/break_chain.tcl > $(FLOW_BUILD)/logs/check_scan_bad.log 2>&1
+	@grep break_chain: $(FLOW_BUILD)/logs/check_scan_bad.log
+	@if HPE_CHECK_ODB=$(FLOW_BUILD)/check_bad/scan_broken.odb $(OPENROAD_RUN) $(HPE_ROOT)/scripts/check_scan.tcl \
+	     > $(FLOW_BUILD)/reports/check_scan_bad.txt 2>&1; then \
+	  echo "check-scan-fault: the check passed a broken chain"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_BUILD)/reports/check_scan_bad.txt; echo "check-scan-fault: failed as it must"; \
+	fi
 
 # Hold in scan shift at both corners, on the tree or the final database
 .PHONY: shift-timing

@@ -212,7 +212,7 @@ def break_chain(netlist, flops, chain, path):
     source = netlist.pins[flops[middle - 5]]["SI"]
     start, end = netlist.spans[victim]
     statement = netlist.text[start:end]
-    patched, count = re.subn(r"\.SI\(\s*[^()]*?\s*\)", f".SI({source} )", statement)
+    patched, count = re.subn(r"\.SI\(\s*[^()]*?\s*\)", lambda match: f".SI({source} )", statement)
     if count != 1:
         sys.exit(f"scan chains: no SI pin found on {victim}")
     Path(path).write_text(netlist.text[:start] + patched + netlist.text[end:])

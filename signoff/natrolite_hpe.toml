@@ -78,6 +78,19 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
 # ==============================================================================
+# Scan port budgets in the functional mode
+# ==============================================================================
+
+# The specification budgets the scan ports in shift mode only. In the
+# functional mode scan_en is 0, so scan_in reaches no capture, and the
+# constraints keep the ports' shift-mode shares of the chain's clock period.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+# ==============================================================================
 # Clock and reset crossings
 # ==============================================================================
 

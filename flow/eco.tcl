@@ -1,0 +1,140 @@
+# =============================================================================
+# eco.tcl
+# Timing repair on the routed database
+# =============================================================================
+
+read_db $::env(FLOW_BUILD)/route/natrolite_hpe.odb
+set hpe_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set_layer_settings
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# =============================================================================
+# Grid via stacks
+# =============================================================================
+
+# The stacks from the M5 straps up to M8 were generated with 20 cuts a layer,
+# which left M6 pads 1.57 um tall, over M6's maximum width of 0.64 um
+# (M6.W.2, seen at sign-off in run 09). Six rows of cuts keep the pads near
+# 0.45 um. The vias are shared definitions, so every stack changes at once.
+set stack_rows 6
+foreach via [$block getVias] {
+  set layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
+  if {$layers ni {M5-M6 M6-M7 M7-M8} || ![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[$params getNumCutRows] <= $stack_rows} {
+    continue
+  }
+  puts "eco: [$via getName] from [$params getNumCutRows] to $stack_rows rows of cuts"
+  $params setNumCutRows $stack_rows
+  $via setViaParams $params
+}
+
+# =============================================================================
+# Extracted timing
+# =============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
+file mkdir $flow_build/eco
+write_spef $flow_build/eco/routed.spef
+read_spef -corner slow $flow_build/eco/routed.spef
+read_spef -corner fast $flow_build/eco/routed.spef
+
+set ::clock_tree_built 1
+read_sdc $hpe_root/constraints/natrolite_hpe.flow.sdc
+set_propagated_clock [all_clocks]
+
+set report_stage routed
+source [file join [file dirname [info script]] report_corners.tcl]
+
+# =============================================================================
+# Hold repair by Vt swap
+# =============================================================================
+
+# A routed ECO with new hold buffers ran out of memory twice beside other
+# jobs, and alone its incremental detailed route reported over a million
+# markers at 80% and was stopped (run 10). Hold is repaired here without new
+# cells: the cell that drives a failing endpoint is swapped to its RVT twin,
+# which has the same footprint and pins, so no wire changes. Each round goes
+# one cell further up the paths that still fail.
+proc hold_endpoints {} {
+  set file $::flow_build/reports/eco_hold_endpoints.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max 0.0 -format end -digits 1 > $file
+  set endpoints {}
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+/\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} {
+      lappend endpoints $pin
+    }
+  }
+  close $channel
+  return $endpoints
+}
+
+proc driver_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+set swapped 0
+set fronts [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+  set endpoints [hold_endpoints]
+  puts "eco: round $round, [llength $endpoints] hold endpoints failing at FF"
+  if {![llength $endpoints]} {
+    break
+  }
+  foreach pin $endpoints {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    for {set step 0} {$step < $round} {incr step} {
+      set driver [driver_of $iterm]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+        break
+      }
+      if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+        set twin [$db findMaster ${base}_ASAP7_75t_R]
+        if {$twin ne "NULL"} {
+          $cell swapMaster $twin
+          incr swapped
+        }
+      }
+      set input ""
+      foreach term [$cell getITerms] {
+        if {[$term isInputSignal]} {
+          set input $term
+          break
+        }
+      }
+      if {$input eq ""} {
+        break
+      }
+      set iterm $input
+    }
+  }
+}
+puts "eco: $swapped cells swapped to RVT"
+
+set report_stage eco
+source [file join [file dirname [info script]] report_corners.tcl]
+
+global_connect
+write_db $flow_build/eco/natrolite_hpe.odb
