@@ -34,14 +34,28 @@ foreach via [$block getVias] {
   $via setViaParams $params
 }
 
+# The grid also filled M6 between the stacks' pads (DRCFILL shapes of the
+# full 1.57 um), which the smaller pads no longer need.
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "DRCFILL"} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+puts "eco: $removed M6 fill shapes of the grid removed"
+
 # =============================================================================
 # Extracted timing
 # =============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $asap7_dir/rcx_patterns.rules
-file mkdir $flow_build/eco
-write_spef $flow_build/eco/routed.spef
+# The SPEF comes from eco_extract.tcl. Swapped cells keep their pins, so it
+# stays valid through the repair below.
 read_spef -corner slow $flow_build/eco/routed.spef
 read_spef -corner fast $flow_build/eco/routed.spef
 

@@ -174,7 +174,8 @@ route: global-route
 .PHONY: eco
 eco: route
 	$(call hpe_stage,eco,$(FLOW_BUILD)/route/stamp $(FLOW_TCL) $(SDC_FILES) $(HPE_ROOT)/flow/eco.tcl \
-	  $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(HPE_ROOT)/flow/eco_extract.tcl $(HPE_ROOT)/flow/report_corners.tcl, \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/eco_extract.tcl && \
 	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/eco.tcl,$(HPE_PLACE_DONT_USE))
 
 .PHONY: final
