@@ -34,21 +34,59 @@ foreach via [$block getVias] {
   $via setViaParams $params
 }
 
-# The grid also filled M6 between the stacks' pads (DRCFILL shapes of the
-# full 1.57 um), which the smaller pads no longer need.
-set removed 0
+# Each stack is placed twice, 0.5 um above and below its centre on the 1.6 um
+# M8 strap, because six rows alone left too few cuts for the static drop
+# budget (3.19% on VDD, run 10). The two M6 pads stand 0.55 um apart.
+set stack_offset 500
+set stack_vias {}
+foreach via [$block getVias] {
+  if {"[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]" in {M5-M6 M6-M7 M7-M8}} {
+    lappend stack_vias [$via getName]
+  }
+}
+set doubled 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL" || [[$box getBlockVia] getName] ni $stack_vias} {
+        continue
+      }
+      lassign [$box getViaXY] x y
+      set via  [$box getBlockVia]
+      set type [$box getWireShapeType]
+      odb::dbSBox_create $swire $via $x [expr {$y + $stack_offset}] $type
+      odb::dbSBox_create $swire $via $x [expr {$y - $stack_offset}] $type
+      odb::dbSBox_destroy $box
+      incr doubled
+    }
+  }
+}
+puts "eco: $doubled stacked grid vias placed twice"
+
+# The grid fills M6 across each stack (DRCFILL) so that the pads of V5 and
+# V6, which differ in width, merge into one rectangle, since M6 may not bend
+# (M6.AUX.3). The fill is cut to the new pads' height at both new places.
+set pad_half 227
+set refilled 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M6" || [$box getWireShapeType] ne "DRCFILL"} {
         continue
       }
+      set layer [$box getTechLayer]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y  [expr {([$box yMin] + [$box yMax]) / 2}]
+      foreach centre [list [expr {$y + $stack_offset}] [expr {$y - $stack_offset}]] {
+        odb::dbSBox_create $swire $layer $x0 [expr {$centre - $pad_half}] $x1 [expr {$centre + $pad_half}] DRCFILL
+      }
       odb::dbSBox_destroy $box
-      incr removed
+      incr refilled
     }
   }
 }
-puts "eco: $removed M6 fill shapes of the grid removed"
+puts "eco: $refilled M6 fill shapes of the grid cut to the new pads"
 
 # =============================================================================
 # Extracted timing
