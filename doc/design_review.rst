@@ -71,34 +71,38 @@ covers it. A row reads not yet covered where no run has checked it so far.
 |       | there.                          |          | is 2,048. Stray beats are   |                                 |
 |       |                                 |          | dropped and counted.        |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-6  | Case analysis on ``scan_en`` in | medium   | The flow's constraints      | run-05: hold in mode ``shift``  |
-|       | the flow's constraints hides    |          | leave ``scan_en`` and       | at FF +9.9 ps on the clock-tree |
-|       | either all scan-in hops, about  |          | ``scan_mode`` free. Only    | database. Sign-off on a routed  |
-|       | 2,200 hold buffers' worth, or   |          | the sign-off mode files set | database is not yet covered.    |
-|       | every clock-gated register from |          | them.                       |                                 |
-|       | repair until sign-off.          |          |                             |                                 |
+| DR-6  | Case analysis on ``scan_en`` in | medium   | The flow's constraints      | run-10: hold in mode ``shift``  |
+|       | the flow's constraints hides    |          | leave ``scan_en`` and       | at FF -5.7 ps on the final      |
+|       | either all scan-in hops, about  |          | ``scan_mode`` free. Only    | database, on the response       |
+|       | 2,200 hold buffers' worth, or   |          | the sign-off mode files set | register's port paths (open),   |
+|       | every clock-gated register from |          | them.                       | with 2,268 hold cells from      |
+|       | repair until sign-off.          |          |                             | repair with both scan pins      |
+|       |                                 |          |                             | free. Sign-off ran both modes   |
+|       |                                 |          |                             | whole (run-10).                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
 | DR-7  | A register behind a clock gate  | medium   | A clock gate whose          | ``test=reset_core`` and         |
 |       | whose enable comes from logic   |          | registers carry a reset has | ``test=reset_min`` (every       |
 |       | in reset sees no reset edge, so |          | the synchronized reset in   | descriptor and counter read     |
-|       | a descriptor or context state   |          | its enable.                 | after reset) on the RTL.        |
-|       | keeps its power-up value.       |          |                             | Sign-off ``gatesim`` from       |
-|       |                                 |          |                             | random and all-ones starts is   |
-|       |                                 |          |                             | not yet covered.                |
+|       | a descriptor or context state   |          | its enable.                 | after reset) on the RTL, and    |
+|       | keeps its power-up value.       |          |                             | sign-off ``gatesim`` from three |
+|       |                                 |          |                             | random and one all-ones start   |
+|       |                                 |          |                             | on the synthesized and final    |
+|       |                                 |          |                             | netlists (22 of 22 runs,        |
+|       |                                 |          |                             | run-10).                        |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-8  | A 50 ps advance of the macro    | medium   | The advance is set at FF,   | run-05 and run-06: advance at   |
-|       | clock, set at SS, is about 30   |          | at least 50 ps there and    | FF -22 to +36 ps after the      |
-|       | ps at FF, where tree delay is   |          | about 85 ps at SS.          | tree, short of 50 ps, and 183   |
-|       | about 0.59 of that at SS. Macro |          | Registers that drive macro  | hold cells at macro inputs.     |
-|       | input hold then has about 3 ps  |          | inputs are not SLVT.        |                                 |
-|       | of slack over 4,500 inputs,     |          |                             |                                 |
+| DR-8  | A 50 ps advance of the macro    | medium   | The advance is set at FF,   | run-10: macros clocked 53.4 ps  |
+|       | clock, set at SS, is about 30   |          | at least 50 ps there and    | or more ahead of the mean       |
+|       | ps at FF, where tree delay is   |          | about 85 ps at SS.          | register arrival at FF, hold at |
+|       | about 0.59 of that at SS. Macro |          | Registers that drive macro  | the macro inputs +18.5 ps at    |
+|       | input hold then has about 3 ps  |          | inputs are not SLVT.        | FF, 0 hold cells at macro       |
+|       | of slack over 4,500 inputs,     |          |                             | inputs.                         |
 |       | negative with SLVT drivers.     |          |                             |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-9  | Sized on synthesized area, the  | medium   | Utilization is defined on   | ``scripts/check_floorplan.tcl`` |
-|       | routed design with taps, clock  |          | the routed design. The      | on the placed design of run-02  |
-|       | tree and repair cells reaches   |          | outline is derived from the | (50.7%, outline and aspect).    |
-|       | about 54% utilization against   |          | synthesized cell area with  | The routed utilization is not   |
-|       | the required 52%.               |          | 15% added for taps, clock   | yet covered.                    |
+| DR-9  | Sized on synthesized area, the  | medium   | Utilization is defined on   | run-10: routed utilization      |
+|       | routed design with taps, clock  |          | the routed design. The      | 51.3% by the plan's definition  |
+|       | tree and repair cells reaches   |          | outline is derived from the | (``make check-layout``),        |
+|       | about 54% utilization against   |          | synthesized cell area with  | outline fixed at RTL freeze at  |
+|       | the required 52%.               |          | 15% added for taps, clock   | a core of 241.92 by 314.28 um.  |
 |       |                                 |          | tree and repair, which gave |                                 |
 |       |                                 |          | a core of 242.41 by 315.36  |                                 |
 |       |                                 |          | um in run-02, and is fixed  |                                 |

@@ -33,7 +33,7 @@ SRAM macros         16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
 Contexts            256
 Throughput          one lookup per 4 cycles without overflow reads (section 2.4)
 Latency             5 cycles from the response register to the result register, 6 with 4 comparators
-Core outline        242.41 by 315.36 um for 52% utilization (section 8.1)
+Core outline        241.92 by 314.28 um, 51.3% utilization routed (section 8.1)
 Routing layers      signals on M1 to M7, power grid on M8 and M9
 ==================  ================================================================================
 
@@ -604,6 +604,23 @@ die                                               244.57 by 317.52 um, four rows
 utilization after placement                       50.7% (run-02)
 ================================================  =================================================
 
+The outline is fixed at RTL freeze from the first routed pass (run-09, RTL of
+commit 0e27259), and the floorplan script sets it as constants. The figures
+are listed below. The routed design sits at 51.3%, within a point of the
+required 52%, and a smaller core would take away the margin that hold repair
+and revision B need.
+
+================================================  =================================================
+Item                                              Value
+================================================  =================================================
+standard cells at synthesis                       9,200 um2 (about 74,000 cells, run-07)
+core                                              241.92 by 314.28 um, aspect 1.30
+die                                               244.08 by 316.44 um, four rows (1.08 um) of margin
+core area less the keep-out                       76,031 - 400 = 75,631 um2
+standard cells of the routed design               11,097 um2 (78,042 cells and 7,701 taps, run-09)
+utilization of the routed design                  51.3% (run-09)
+================================================  =================================================
+
 8.2  Regions
 ------------
 
@@ -698,6 +715,13 @@ integration must confirm.
 The clock enters on the west edge and runs on a trunk to the centre of the
 die, where the tree fans out to the bands, the four channel segments (A and B
 in each bank row) and the west strips.
+
+The registers' tree is built by the tree builder with the macros' clock pins
+taken off the clock net. The 18 macros then get a three-level tree of their
+own, with one buffer for each column of macros in each half of the die, one for
+each half and a root at the centre of the macros. The root hangs on the clock
+port, which is the earliest point of the clock, because the macro tree's own
+delay is in its wires (about 140 um from the centre to each bank row).
 
 The macros are clocked ahead of the registers, so that their 50 ps input hold
 is met without delay chains. Hold is decided at FF, where the tree is fastest,
@@ -1013,23 +1037,41 @@ The sign-off command checks the testbench on the RTL and the netlists, coverage
 and mutants, equivalence, clock-domain crossings, timing in both modes at the
 slow and fast corners, the electrical limits, the layout, the power grid and
 static IR drop, DRC and LVS. The project's own checks cover the rest, as listed
-below.
+below. ``make signoff`` runs the command and then the first six of these
+checks on the final database, each with a fault case that must fail.
 
 +---------------------+----------------------------------------------------------------------------+
 | Check               | What it holds                                                              |
 +=====================+============================================================================+
-| scan shift          | a pattern shifted through each of the 17 chains                            |
-| simulation          |                                                                            |
+| scan shift          | a pattern shifted through each of the 17 chains of the final netlist, with |
+| simulation          | each chain's length and inversion traced from the netlist (Icarus)         |
 +---------------------+----------------------------------------------------------------------------+
-| four-state          | no control output unknown after reset (Icarus)                             |
-| simulation          |                                                                            |
+| four-state          | no control output unknown from the fourth edge after reset, on the         |
+| simulation          | synthesized netlist from an unknown start (Icarus, which cannot read the   |
+|                     | RTL)                                                                       |
 +---------------------+----------------------------------------------------------------------------+
-| floorplan check     | utilization, keep-out, pin sides, macro orientation, scan chains and       |
-|                     | routing layers on the placed design                                        |
+| scan check          | 16 chains in ``clk`` within one flip-flop of each other, one in ``pclk``,  |
+|                     | no chain ending on a synchronizer's first stage                            |
++---------------------+----------------------------------------------------------------------------+
+| floorplan check     | utilization, keep-out, pin sides, macro orientation and routing layers on  |
+|                     | the placed design                                                          |
++---------------------+----------------------------------------------------------------------------+
+| layout check        | no cell and no M1 to M3 shape in the keep-out, every pin on its edge,      |
+|                     | routed utilization within 2 points of 52%, SLVT at most 15%                |
++---------------------+----------------------------------------------------------------------------+
+| clock check         | register skew in ``clk`` at most 30 ps at SS, macro clock lead at least 50 |
+|                     | ps at FF, and insertion delay, in both modes at both corners               |
 +---------------------+----------------------------------------------------------------------------+
 | protocol models     | the two Murphi models of the context protocol and the response pipeline    |
 +---------------------+----------------------------------------------------------------------------+
-| SLVT share          | at most 15% at revision A and 25% at revision B                            |
-+---------------------+----------------------------------------------------------------------------+
 | ECO size            | instances touched by the revision B rounds, at most 4%                     |
 +---------------------+----------------------------------------------------------------------------+
+
+14.3  RTL freeze
+----------------
+
+The RTL is frozen at commit 0e27259. The first full pass (runs 08 to 10)
+called for no RTL change: its misses are in the clock tree and in hold
+repair, and the gate-level simulation failure that it found was in the
+testbench. From the freeze on, coverage and mutants run in CI, and any RTL
+change needs its reason from a report, a review or a failing test.

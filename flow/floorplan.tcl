@@ -83,11 +83,18 @@ set east_margin    10.0
 set bank_width     [expr {4 * $lane_width + 2 * $channel_width}]
 set min_width      215.0
 
+# The outline is fixed at RTL freeze. It is the one that this estimate gave
+# for the netlist of the first routed pass, and the estimate is still
+# printed so that a netlist that outgrows it shows.
 set row_height 0.27
 set site_width 0.054
-set core_width  [expr {max(sqrt($core_area / $aspect_ratio), $min_width)}]
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / (2 * $row_height)) * 2 * $row_height}]
+set estimated_width  [expr {max(sqrt($core_area / $aspect_ratio), $min_width)}]
+set estimated_width  [expr {round($estimated_width / $site_width) * $site_width}]
+set estimated_height [expr {round($estimated_width * $aspect_ratio / (2 * $row_height)) * 2 * $row_height}]
+set core_width       241.920
+set core_height      314.280
+puts [format "outline: estimate %.3f x %.3f um, fixed %.3f x %.3f um" \
+  $estimated_width $estimated_height $core_width $core_height]
 
 puts [format "outline: cells %.0f um2 (%d flip-flops), scan %.0f, routed estimate %.0f, macros %.0f" \
   $cell_area $flip_flops $scan_area $routed_area $macro_area]

@@ -31,11 +31,18 @@ run-06  (note 2)    global     -110.0        -121.5        +10.0   0         n/a
 run-07  0e27259     placed     -2.0          -0.005        n/a     n/a       n/a    10,265.2 (74,150 cells)
 run-08  361adba     tree       +0.6          0.0           +9.9    n/a       n/a    10,841.2 (77,760 cells)
 run-08  361adba     global     -2.7          -0.012        +3.9    0         n/a    10,872.0 (78,042 cells)
+run-09  76799c4     routed     +8.1          0.0           -12.0   0         311    10,872.0 (78,042 cells)
+run-10  aafbcd8     routed     +8.1          0.0           -7.8    0         33,266 10,872.0 (78,042 cells)
+run-11  63804ee     routed     +8.1          0.0           -7.8    0         1,170  10,872.0 (78,042 cells)
+run-12  5aa0d57     routed     +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
 out the tap cells. Setup at the global route stage rests on its own
-parasitics.
+parasitics, and routed figures on extracted ones. DRC for a routed run is
+the count of sign-off's DRC deck in the windows that it sampled (the router
+itself left no marker). Run 10 swapped 51 cells to their RVT twins, which
+leaves the cell count and area unchanged.
 
 Note 1: run-01 ran on the first complete RTL before it was committed. Its
 control units differ from 4f42d19 only in hpe_addr, which 4f42d19 changes.
