@@ -35,6 +35,7 @@ run-09  76799c4     routed     +8.1          0.0           -12.0   0         311
 run-10  aafbcd8     routed     +8.1          0.0           -7.8    0         33,266 10,872.0 (78,042 cells)
 run-11  63804ee     routed     +8.1          0.0           -7.8    0         1,170  10,872.0 (78,042 cells)
 run-12  5aa0d57     routed     +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
+run-13  5aa0d57     sign-off   +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave

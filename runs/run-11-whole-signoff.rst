@@ -4,9 +4,9 @@
    Whole sign-off run on the routed ECO database
    =============================================================================
 
-#################################################
-Runs 11 and 12: whole sign-off and the grid stacks
-#################################################
+#####################################################
+Runs 11 to 13: whole sign-off and the grid stacks
+#####################################################
 
 Run 11 rebuilt the ECO and final stages at commit 63804ee, with the
 parasitics of the ECO extracted in a session of its own and the grid's M6
@@ -98,7 +98,51 @@ power at the workload                      pass
 =========================================  ==================================================
 
 Run 12 passes DRC, LVS and the static drop, so the grid stacks are settled.
-No whole run has yet been made on the database of commit 5aa0d57. Its cells,
-wires and timing are those of run 11, so the whole run is expected to fail
-only on the hold misses that stand in signoff/pending, but that is not yet
-shown. The DRC deck sampled 160 of the die's 800 windows in each run.
+The DRC deck sampled 160 of the die's 800 windows in each run.
+
+Run 13 is the whole sign-off run on the run 12 database (commit 5aa0d57,
+``-D flow=build/flow_alt``, ``--record``), in both modes at every corner. It
+ends OPEN: every check passes except slack, whose hold misses are the ones
+listed in signoff/pending. Its figures replace run 11's in runs/signoff.csv.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    6 of 6 items passed, 36 s
+   PASS  design       14 of 14 items passed, 42 s
+   PASS  equiv        6 of 6 items passed, 84 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  bench        15 of 15 items passed, 88 s
+   PASS  placement    4 of 4 items passed, 132 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  crossings    6 of 6 items passed, 162 s
+   PASS  gatesim      22 of 22 items passed, 293 s
+   PASS  lvs          7 of 7 items passed, 534 s
+   PASS  mutants      2 of 2 items passed, 780 s
+   PASS  power        4 of 4 items passed, 800 s
+   PASS  grid         7 of 7 items passed, 874 s
+   PASS  electrical   13 of 13 items passed, 881 s
+   PASS  parasitics   3 of 3 items passed, 881 s
+   OPEN  slack        32 of 36 items passed, 882 s
+           fail hold/func/TT: -0.001609 ns (at least 0), rsp_data[28] to u_context/r0_data[28]$_DFF_P_/D; 1 of 29941 endpoints miss, by 0.001609 ns in all [open: h ...
+           fail hold/func/FF: -0.007773 ns (at least 0), rsp_data[28] to u_context/r0_data[28]$_DFF_P_/D; 23 of 29941 endpoints miss, by 0.056 ns in all [open: hol ...
+           fail hold/shift/TT: -0.001609 ns (at least 0), rsp_data[28] to u_context/r0_data[28]$_DFF_P_/D; 1 of 29939 endpoints miss, by 0.001609 ns in all [open:  ...
+           fail hold/shift/FF: -0.007773 ns (at least 0), rsp_data[28] to u_context/r0_data[28]$_DFF_P_/D; 23 of 29939 endpoints miss, by 0.056 ns in all [open: ho ...
+   PASS  corners      11 of 11 items passed, 882 s
+   PASS  macros       11 of 11 items passed, 1051 s
+   PASS  drc          3 of 3 items passed, 1119 s
+   PASS  rtl          7 of 7 items passed, 1342 s
+   PASS  ir           2 of 2 items passed, 2062 s
+   PASS  exceptions   3 of 3 items passed, 2122 s
+   PASS  constrained  19 of 19 items passed, 2122 s
+   PASS  clocks       16 of 16 items passed, 2122 s
+   PASS  sdc          21 of 21 items passed, 2123 s
+   PASS  routing      6 of 6 items passed, 2656 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN natrolite_hpe (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record

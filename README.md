@@ -20,7 +20,8 @@ record macros.
 
 The design is **not signed off**. The first full pass has run from the RTL to
 a routed, filled and streamed database, and the `signoff` command has run on
-it whole, in both modes and at every corner (run-11). Its misses stand in
+it whole, in both modes and at every corner: SIGNOFF OPEN, 27 checks passed,
+only slack (hold at FF and TT) open (run-13, commit 5aa0d57). Its misses stand in
 `signoff/pending` with their figures and causes. The RTL is frozen at commit
 0e27259, and the outline is fixed (core 241.92 by 314.28 um).
 The specification is `doc/specification.rst`, the port-level reference is
@@ -46,8 +47,8 @@ corners.
 | SLVT share | at most 25% (plan: 15%) | 0.3% | run-10, aafbcd8 |
 | Utilization | 52% on the routed design | 51.3% | run-10, aafbcd8 |
 | Outline | about 1.3:1, taller than wide | core 241.92 x 314.28 um (1.30), die 244.08 x 316.44 um | run-09, 76799c4 |
-| Routing | no DRC marker, signals on M7 and below | 0 router markers, routing check passes (run-11); DRC deck clean in its sampled windows and LVS passes | signoff run-12, 5aa0d57 |
-| Static IR drop | 3% per rail at SS | 2.88% on VDD (18.2 mV), feed points every 50 um on the M9 straps, 119.4 mW at the workload (run-11) | signoff run-12, 5aa0d57 |
+| Routing | no DRC marker, signals on M7 and below | 0 router markers, routing check passes (run-11); DRC deck clean in its sampled windows and LVS passes | signoff run-13, 5aa0d57 |
+| Static IR drop | 3% per rail at SS | 2.88% on VDD (18.2 mV), feed points every 50 um on the M9 straps, 119.4 mW at the workload (run-11) | signoff run-13, 5aa0d57 |
 | Revision B | 1.125 GHz by timing ECO | not started | |
 
 ## Tools
@@ -82,12 +83,11 @@ RTL freeze: the RTL is frozen at commit 0e27259, and any change from here
 needs its reason from a report, a review or a failing test. The outline is
 fixed in `flow/floorplan.tcl` from the first routed pass.
 
-The last whole sign-off run (run-11, commit 63804ee) ended SIGNOFF FAIL, with
-25 checks passed and three failed: slack (the hold misses, listed in
-`signoff/pending`), ir (3.19%) and drc (M6.AUX.3). The grid-stack fix of
-commit 5aa0d57 passes drc, ir and lvs (run-12, those checks alone); a whole
-run on that commit has not been made yet. Open items are in
-`signoff/pending`. Where the project's own checks stand in for something
+The last whole sign-off run (run-13, commit 5aa0d57) ended SIGNOFF OPEN: 27
+checks passed, and slack is open on the hold misses listed in
+`signoff/pending`. The run before it (run-11, 63804ee) had also failed ir
+(3.19%) and drc (M6.AUX.3), which the grid-stack fix of 5aa0d57 cleared.
+Open items are in `signoff/pending`. Where the project's own checks stand in for something
 that `signoff` does not judge (scan chains, four-state reset, keep-out,
 pins, utilization, Vt mix, clock skew and macro lead), `make signoff` runs
 them after the command; the clock check fails on the register skew.
