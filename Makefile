@@ -108,7 +108,7 @@ ci:
 
 # The whole flow to GDS, the sign-off command, then the project's own checks.
 # Every check runs even when an earlier one fails, and the target fails if
-# any did.
+# any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
 SIGNOFF_OUT    = build/signoff/natrolite_hpe
 PROJECT_CHECKS = check-floorplan check-scan check-scan-shift check-xprop check-layout check-clocks \
                  check-floorplan-fault check-scan-fault check-scan-shift-fault check-xprop-fault \
@@ -117,7 +117,7 @@ PROJECT_CHECKS = check-floorplan check-scan check-scan-shift check-xprop check-l
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check HPE_CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
 	done; \

@@ -30,3 +30,14 @@ set_max_delay -ignore_clock_latency [expr {10 * $core_period}] \
 set_max_delay -ignore_clock_latency [expr {10 * $core_period}] -from [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}] \
   -to [get_pins {u_core_reset/sync_first*/D u_apb_reset/sync_first*/D}]
+
+# Hold margin on the input ports of clk. Their budgets count from the register
+# nearest the mean clock arrival, which the flow picks over both corners at
+# once while sign-off picks it at each corner alone (6 ps apart at FF in
+# run-09), and the routed clock wires moved the registers behind rsp_data a
+# further 16 ps later (run-11: hold -12.0 ps at FF before the ECO, +3.9 ps at
+# global route). The flow asks these paths for 25 ps more hold than the
+# interface budgets give; sign-off reads the budgets alone.
+set port_hold_margin 25.0
+set_input_delay {*}$core_clock -min [expr {-$port_hold_margin}] \
+  [concat $queue_inputs $transport_inputs $core_scan_inputs]

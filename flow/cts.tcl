@@ -46,6 +46,36 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# The builder hangs the register file's clock gates on a tree of their own
+# near the root, and their registers were clocked 17.6 ps (SS) and 23.7 ps
+# (FF) ahead of the other registers' mean on the routed database of run-11,
+# which set the early end of the skew. Two small buffers ahead of each gate's
+# clock pin move those registers into the spread of the others.
+set gate_delay_buffers 2
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  lassign [$inst getLocation] gate_x gate_y
+  for {set n 0} {$n < $gate_delay_buffers} {incr n} {
+    set clock_pin [$inst findITerm CLK]
+    set name "gate_delay_${gates}_$n"
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+      -net [get_nets [[$clock_pin getNet] getName]] \
+      -load_pins [get_pins [$inst getName]/CLK] \
+      -location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]] \
+      -buffer_name $name -net_name ${name}_net
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+  }
+}
+if {$gates == 0} {
+  error "cts: no clock gate found for the delay buffers"
+}
+puts "cts: $gate_delay_buffers delay buffers ahead of each of $gates clock gates"
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
