@@ -50,9 +50,11 @@ set_propagated_clock [all_clocks]
 # The builder hangs the register file's clock gates on a tree of their own
 # near the root, and their registers were clocked 17.6 ps (SS) and 23.7 ps
 # (FF) ahead of the other registers' mean on the routed database of run-11,
-# which set the early end of the skew. Two small buffers ahead of each gate's
-# clock pin move those registers into the spread of the others.
-set gate_delay_buffers 2
+# which set the early end of the skew. One small buffer ahead of each gate's
+# clock pin moves those registers into the spread of the others: on the
+# register tree of run-08 with placement parasitics, two such buffers added
+# 35.7 ps at SS, which would have made them the late end instead.
+set gate_delay_buffers 1
 set gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
