@@ -114,18 +114,25 @@ source [file join [file dirname [info script]] report_corners.tcl]
 # cells: the cell that drives a failing endpoint is swapped to its RVT twin,
 # which has the same footprint and pins, so no wire changes. Each round goes
 # one cell further up the paths that still fail.
+# Endpoints within the margin count as failing: sign-off's figures came
+# within 0.1 ps of this session's at FF and SS in run-14.
+set hold_eco_margin 2.0
 proc hold_endpoints {} {
-  set file $::flow_build/reports/eco_hold_endpoints.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 2000 -endpoint_path_count 1 \
-    -slack_max 0.0 -format end -digits 1 > $file
   set endpoints {}
-  set channel [open $file r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^(\S+/\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} {
-      lappend endpoints $pin
+  foreach scene {fast slow} {
+    set file $::flow_build/reports/eco_hold_endpoints_$scene.rpt
+    report_checks -path_delay min -scenes $scene -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $::hold_eco_margin -format end -digits 1 > $file
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^(\S+/\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-?[\d.]+) \((VIOLATED|MET)\)} $line -> pin slack]} {
+        if {$slack < $::hold_eco_margin && $pin ni $endpoints} {
+          lappend endpoints $pin
+        }
+      }
     }
+    close $channel
   }
-  close $channel
   return $endpoints
 }
 
@@ -142,11 +149,34 @@ proc driver_of {iterm} {
   return ""
 }
 
+# Worst setup slack (ps) of the paths that start or end at a register, at
+# SS. A register is swapped only where both keep a margin.
+proc register_setup_slack {inst} {
+  set worst 1e9
+  foreach term [$inst getITerms] {
+    set mterm [[$term getMTerm] getName]
+    if {$mterm ni {CLK D SI}} {
+      continue
+    }
+    set pin [sta::find_pin [string map {\\ {}} [$term getName]]]
+    if {$mterm eq "CLK"} {
+      set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    } else {
+      set paths [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1]
+    }
+    foreach path $paths {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+set register_setup_margin 25.0
+
 set swapped 0
-set fronts [dict create]
+set registers_swapped 0
 for {set round 1} {$round <= 3} {incr round} {
   set endpoints [hold_endpoints]
-  puts "eco: round $round, [llength $endpoints] hold endpoints failing at FF"
+  puts "eco: round $round, [llength $endpoints] hold endpoints under the margin at FF or SS"
   if {![llength $endpoints]} {
     break
   }
@@ -159,7 +189,24 @@ for {set round 1} {$round <= 3} {incr round} {
       }
       set cell [$driver getInst]
       set master [[$cell getMaster] getName]
-      if {[string match *DFF* $master] || [string match SDF* $master] || [string match ICG* $master]} {
+      if {[string match ICG* $master]} {
+        break
+      }
+      # A scan hop joins two registers with no cell between, so only the
+      # launching register can be slowed. It is swapped where its own setup
+      # paths keep the margin.
+      if {[string match *DFF* $master] || [string match SDF* $master]} {
+        if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+          set twin [$db findMaster ${base}_ASAP7_75t_R]
+          set slack [register_setup_slack $cell]
+          if {$twin ne "NULL" && $slack >= $register_setup_margin} {
+            $cell swapMaster $twin
+            incr swapped
+            incr registers_swapped
+          } else {
+            puts "eco: [$cell getName] kept, setup slack [format %.1f $slack] ps"
+          }
+        }
         break
       }
       if {[regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
@@ -183,6 +230,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
 }
+puts "eco: $registers_swapped launching registers among them"
 puts "eco: $swapped cells swapped to RVT"
 
 set report_stage eco

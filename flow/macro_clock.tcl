@@ -166,3 +166,53 @@ for {set round 1} {$round <= 4} {incr round} {
   set tap_arrival_limit [expr {[lindex $best 1] - 1e-12}]
   estimate_parasitics -placement
 }
+
+# =============================================================================
+# Register tree delayed behind the port
+# =============================================================================
+
+# With the macro tree on the clock port itself there is no earlier tap. The
+# lead was then 50.8 ps at FF on placement parasitics and 47.4 ps once routed
+# (run-14), under the 50 ps that the macros' input hold needs. The register
+# side of the port net, which also carries the clock gates' branches, is then
+# put behind up to two more buffers, so that every register is later by the
+# same delay and the macros are not, until the lead on placement parasitics
+# is hpe_lead_delayed: routing took 3.4 ps of it in run-14.
+set hpe_lead_delayed 60e-12
+for {set added 0} {$added <= 2} {incr added} {
+  lassign [::clock_arrival::measure clk] clock_name register_pins register_mean
+  set mean_fast [dict get $register_mean fast]
+  sta::worst_slack_cmd max
+  set macro_arrivals {}
+  foreach iterm $macro_pins {
+    lappend macro_arrivals [fast_arrival [[$iterm getInst] getName]/clk]
+  }
+  set least_lead [expr {$mean_fast - [tcl::mathfunc::max {*}$macro_arrivals]}]
+  puts [format "macro_clock: %d register-side delay buffers, least lead %.1f ps at FF" \
+    $added [expr {$least_lead * 1e12}]]
+  if {$least_lead >= $hpe_lead_delayed || $added == 2 || [$root_input getNet] ne $port_net} {
+    break
+  }
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      lappend loads [sta::find_pin [string map {\\ {}} [$iterm getName]]]
+    }
+  }
+  set port_box [lindex [[$block findBTerm clk] getBPins] 0]
+  set port_box [$port_box getBBox]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$port_net getName]] -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {[$port_box xMax] + 2000}]] \
+                    [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]] \
+    -buffer_name clkbuf_regs_delay_$added -net_name clk_regs_delay_$added
+  # The new buffer is the port net's only load besides the macro root.
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $root} {
+      [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+      puts "macro_clock: [[$iterm getInst] getName] ahead of the register tree"
+    }
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
