@@ -36,6 +36,8 @@ run-10  aafbcd8     routed     +8.1          0.0           -7.8    0         33,
 run-11  63804ee     routed     +8.1          0.0           -7.8    0         1,170  10,872.0 (78,042 cells)
 run-12  5aa0d57     routed     +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
 run-13  5aa0d57     sign-off   +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
+run-14  1dd0fe5     global     -0.7          -0.001        +10.0   0         n/a    n/a (78,803 cells)
+run-14  1dd0fe5     sign-off   +8.1          0.0           +1.0    0         0      10,949.5 (78,803 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -47,6 +49,10 @@ leaves the cell count and area unchanged.
 
 Note 1: run-01 ran on the first complete RTL before it was committed. Its
 control units differ from 4f42d19 only in hpe_addr, which 4f42d19 changes.
+
+Note 3: run-14 rebuilt every stage from a clean checkout with make signoff.
+Its hold at FF is met; hold at SS missed by 5.3 ps on seven scan hops
+(run-14-clean-rebuild.rst).
 
 Note 2: runs 05 and 06 ran the scan, tree and routing stages on the placed
 database of run 04 (RTL of 6214ce0) before those stages were committed.
