@@ -38,6 +38,9 @@ run-12  5aa0d57     routed     +8.1          0.0           -7.8    0         0  
 run-13  5aa0d57     sign-off   +8.1          0.0           -7.8    0         0      10,872.0 (78,042 cells)
 run-14  1dd0fe5     global     -0.7          -0.001        +10.0   0         n/a    n/a (78,803 cells)
 run-14  1dd0fe5     sign-off   +8.1          0.0           +1.0    0         0      10,949.5 (78,803 cells)
+run-15  979e6a5     global     0.0           0.0           +10.0   0         n/a    n/a (79,114 cells)
+run-15  979e6a5     sign-off   +2.3          0.0           +2.3    0         0      10,981 (79,114 cells)
+run-16  979e6a5     sign-off   +2.3          0.0           +2.3    0         0      10,981 (79,114 cells)
 ======  ==========  =========  ============  ============  ======  ========  =====  ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -50,9 +53,14 @@ leaves the cell count and area unchanged.
 Note 1: run-01 ran on the first complete RTL before it was committed. Its
 control units differ from 4f42d19 only in hpe_addr, which 4f42d19 changes.
 
-Note 3: run-14 rebuilt every stage from a clean checkout with make signoff.
-Its hold at FF is met; hold at SS missed by 5.3 ps on seven scan hops
-(run-14-clean-rebuild.rst).
-
 Note 2: runs 05 and 06 ran the scan, tree and routing stages on the placed
 database of run 04 (RTL of 6214ce0) before those stages were committed.
+
+Note 3: run-14 rebuilt every stage from a clean checkout with make signoff.
+Its hold at FF is met; hold at SS missed by 5.3 ps on seven scan hops (the
+record "Runs 14 to 16: make signoff from a clean checkout").
+
+Note 4: run-15 rebuilt every stage from a clean checkout with make signoff;
+all timing was met at sign-off, whose verdict failed only on a pending row
+that covered nothing. Run-16 is the whole sign-off run on run-15's databases
+with that row removed (same record, section "Run 16").
