@@ -14,6 +14,7 @@ include scripts/layout_checks.mk
 include scripts/path_reports.mk
 include scripts/revb_checks.mk
 include eco/revb.mk
+include flow/views.mk
 
 .DEFAULT_GOAL := help
 
@@ -111,8 +112,8 @@ ci:
 # Full sign-off
 # =============================================================================
 
-# Both revisions to GDS, the sign-off command on each, then the project's
-# own checks of each. Every check runs even when an earlier one fails, and
+# Both revisions to GDS, the sign-off command on each, the project's own
+# checks of each and the hand-off views with their read-back. Every check runs even when an earlier one fails, and
 # the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
 # from the same runs.
 SIGNOFF_OUT      = build/signoff/natrolite_hpe
@@ -123,23 +124,42 @@ PROJECT_CHECKS   = check-floorplan check-scan check-scan-shift check-xprop check
                    check-layout-fault check-clocks-fault
 REVB_CHECKS      = check-revb check-revb-clocks check-revb-fault
 
-# Revision A's sign-off run goes on beside the revision B rounds, which read
-# only its final database.
+# Revision A's sign-off run goes on beside the revision B rounds and the
+# hand-off views, which read only final databases. Revision B's sign-off run
+# then goes on beside revision A's own checks.
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	mkdir -p build/signoff; \
 	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(SIGNOFF_OUT).log 2>&1 & reva=$$!; \
 	$(MAKE) --no-print-directory revb || { echo "signoff: revb failed"; status=1; }; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views failed"; status=1; }; \
 	wait $$reva || status=1; \
 	cat $(SIGNOFF_OUT).log; \
+	signoff run $(REVB_CONFIG) --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) > $(REVB_SIGNOFF_OUT).log 2>&1 & revb=$$!; \
 	for check in $(PROJECT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check HPE_CHECK_STAGE=final || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
-	signoff run $(REVB_CONFIG) --out $(REVB_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$revb || status=1; \
+	cat $(REVB_SIGNOFF_OUT).log; \
 	for check in $(REVB_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
+	exit $$status
+
+# The release bars on the databases that the last whole run signed off
+RELEASE_OUT     = build/signoff/release
+RELEASE_THREADS = 7
+
+.PHONY: release
+release:
+	@status=0; \
+	mkdir -p $(RELEASE_OUT); \
+	signoff run $(CONFIG) --release --out $(RELEASE_OUT)/natrolite_hpe -j $(RELEASE_THREADS) > $(RELEASE_OUT)/natrolite_hpe.log 2>&1 & reva=$$!; \
+	signoff run $(REVB_CONFIG) --release --out $(RELEASE_OUT)/natrolite_hpe_revb -j $(RELEASE_THREADS) > $(RELEASE_OUT)/natrolite_hpe_revb.log 2>&1 & revb=$$!; \
+	wait $$reva || status=1; \
+	wait $$revb || status=1; \
+	cat $(RELEASE_OUT)/natrolite_hpe.log $(RELEASE_OUT)/natrolite_hpe_revb.log; \
 	exit $$status
 
 # Renews runs/signoff.csv from a whole run

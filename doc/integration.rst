@@ -8,75 +8,577 @@
 Natrolite-HPE Integration Notes
 ###############################
 
-============
-1  Overview
-============
-
-Natrolite-HPE is delivered as one hard block in two revisions that share the
-outline, pins, macros, power grid and clock tree. Revision A runs the core
-clock at 1.08 GHz (925.9 ps) and revision B at 1.125 GHz (888.9 ps). Revision
-B differs from revision A only in the Vt or size of some standard cells, so
-either can be placed in the same slot of the chip floorplan. The register
-interface and scan shift run at 100 MHz in both.
-
-The ports, their protocols and their budgets are given in the Natrolite-HPE
-Interface document and in the Natrolite-HPE Specification, sections 7, 8, 11
-and 12.
-
 =========
-2  Views
+1  Design
 =========
 
-``make signoff`` builds both revisions and ``make views`` then writes the
-hand-off views below into ``build/views/reva`` and ``build/views/revb``.
+Natrolite-HPE is the remote hash-table probe engine of a key-value RDMA NIC.
+It is delivered as one flat hard block, ``natrolite_hpe``, in the ASAP7 PDK, in
+two revisions that share the outline, pins, macros, keep-out, power grid and
+clock tree. Revision A runs the core clock at 1.08 GHz and revision B at
+1.125 GHz. Revision B differs from revision A only in the Vt of 18 standard
+cells and in its fill, which each ECO round places again, so either can take
+the same place in the chip floorplan. The APB clock and scan shift run at
+100 MHz in both.
 
-+-----------------------------+----------------------------------------------------------+
-| File                        | Content                                                  |
-+=============================+==========================================================+
-| ``natrolite_hpe.gds``       | layout, with the SRAM macros as empty cells of the kit's |
-|                             | names                                                    |
-+-----------------------------+----------------------------------------------------------+
-| ``natrolite_hpe.v``         | routed netlist                                           |
-+-----------------------------+----------------------------------------------------------+
-| ``natrolite_hpe.lef``       | abstract with pins and routing obstructions              |
-+-----------------------------+----------------------------------------------------------+
-| ``natrolite_hpe_SS.lib``,   | timing models at SS and FF from the extracted database,  |
-| ``natrolite_hpe_FF.lib``    | written one corner per session                           |
-+-----------------------------+----------------------------------------------------------+
+The port protocols are given in the Natrolite-HPE Interface document, and the
+design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
+below names the run that made it. Revision A is run-17, a rebuild from a clean
+checkout, and revision B is run-18, its timing ECO rounds on run-17's routed
+database. Neither revision is signed off. In both sign-off runs the only item
+that did not pass is the goal of the lookup rate at a 1,023-cycle round trip
+(4.016 cycles a lookup against 4.0).
 
-The timing models are written with the ports' driving cell left out of the
-constraints, so the chip's own drivers must be timed at the top. The SRAM
-macros have a typical view only, so every figure on a path through them is an
-estimate.
+The main physical figures of the block are listed below.
+
+==============  =================================================================
+Item            Value
+==============  =================================================================
+Die             244.08 by 316.44 um (77,237 um2)
+Core            241.92 by 314.28 um, 1.08 um in from every die edge
+Coordinates     die coordinates in um, origin at the south-west corner of the die
+Signal layers   M1 to M7, with the pins on M4 and M5
+Power grid      rails on M1 and M2, straps on M5, M8 and M9, supply pins on M9
+SRAM macros     16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
+Standard cells  79,157 placed, without taps (run-17 and run-18)
+Utilization     51.2% of the core less the keep-out (run-17 and run-18)
+==============  =================================================================
+
+=======
+2  Pins
+=======
+
+2.1  Pin map
+------------
+
+Every signal pin is a 0.024 by 0.084 um rectangle at the die edge, on M4 on
+the west and east edges and on M5 on the north and south edges. Pins lie on
+the routing tracks, at least two tracks (0.096 um) apart. The pins of each
+interface are listed below with their span along the edge, which is y on the
+west and east edges and x on the north and south edges. The figures were
+measured on the routed database of run-17. Revision B has the same pins, which
+its sign-off run holds frozen, and run-18's layout places them identically.
+
++---------------+-------+--------+--------+----------------+---------------------------+
+| Ports         | Pins  | Edge   | Layer  | Pitch (um)     | Span along the edge (um)  |
++===============+=======+========+========+================+===========================+
+| ``lookup_``   | 149   | west   | M4     | 0.096 or more  | 131.100 to 221.628        |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``result_``   | 122   | west   | M4     | 0.096 or more  | 94.812 to 120.636         |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``clk``       | 1     | west   | M4     |                | 216.156                   |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``rst_n``     | 1     | west   | M4     |                | 163.452                   |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``req_``      | 75    | east   | M4     | 0.096 or more  | 101.244 to 144.252        |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``rsp_``      | 523   | east   | M4     | 0.096 or more  | 94.812 to 221.628         |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``apb_``      | 81    | north  | M5     | 0.096 or more  | 42.108 to 49.980          |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``pclk``      | 1     | north  | M5     |                | 43.644                    |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``presetn``   | 1     | north  | M5     |                | 47.676                    |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``scan_in``   | 17    | south  | M5     | 0.096          | 0.732 to 2.268            |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``scan_out``  | 17    | south  | M5     | 0.096          | 48.444 to 49.980          |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``scan_en``   | 1     | south  | M5     |                | 19.932                    |
++---------------+-------+--------+--------+----------------+---------------------------+
+| ``scan_mode`` | 1     | south  | M5     |                | 48.348                    |
++---------------+-------+--------+--------+----------------+---------------------------+
+
+The pin placer orders the pins within each window, so the buses of one edge
+interleave. ``rsp_data`` spans the whole east window with ``req_`` inside it,
+and ``lookup_key`` shares its span with ``clk``, ``lookup_table`` and
+``lookup_valid``. The scan pins take the western 50 um of the south edge.
+
+2.2  Edges
+----------
+
+The flow confines the west and east pins to the middle band between the inner
+bank rows, and the north and south pins to the strip west of the bank rows.
+The table below compares the measured spans of run-17 with those windows.
+
+=====  ====  ==================  ============================
+Edge   Pins  Measured span (um)  Window of the floorplan (um)
+=====  ====  ==================  ============================
+west   273   94.812 to 221.628   94.728 to 221.664
+east   598   94.812 to 221.628   94.728 to 221.664
+north  83    42.108 to 49.980    0 to 50.000
+south  36    0.732 to 49.980     0 to 50.000
+=====  ====  ==================  ============================
+
+The 990 signal pins and the two supply pins make 992 ports, every one with
+its label on its pin in run-17's LVS.
+
+========
+3  Power
+========
+
+3.1  Supply pins and grid
+-------------------------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps, which run from y = 1.071 to 315.369 um. The grid is listed below, as
+built by the flow's power stage and measured on run-17's database. The M8
+pitch is 10.8 um from run-17 on, and revision B keeps the grid unchanged on
+every layer.
+
++---------+------------+------------+------------+-------------------------------------------------+
+| Layer   | Direction  | Width (um) | Pitch (um) | Straps and positions (um)                       |
++=========+============+============+============+=================================================+
+| M1, M2  | horizontal | 0.018      | 0.54       | rails along the rows, cut at the keep-out       |
++---------+------------+------------+------------+-------------------------------------------------+
+| M5      | vertical   | 0.12       | 5.4        | 45 per net, VDD and VSS 0.192 apart, over the   |
+|         |            |            |            | macros too                                      |
++---------+------------+------------+------------+-------------------------------------------------+
+| M8      | horizontal | 1.6        | 10.8       | 29 per net, VSS at y = 3.08 + 10.8k and VDD at  |
+|         |            |            |            | y = 6.28 + 10.8k                                |
++---------+------------+------------+------------+-------------------------------------------------+
+| M9      | vertical   | 1.6        | 21.6       | 12 for VSS at x = 3.08 + 21.6k (k = 0 to 11),   |
+|         |            |            |            | 11 for VDD at x = 6.28 + 21.6k (k = 0 to 10)    |
++---------+------------+------------+------------+-------------------------------------------------+
+
+M6 and M7 carry no grid straps. The macros' M4 supply pins are picked up by
+the M5 straps.
+
+3.2  Feed points
+----------------
+
+The static drop was solved with ideal supplies at the feed points below,
+which both revisions' sign-off configurations use. There is one point every
+50 um along each M9 strap, starting 25 um above its south end.
+
+===  ======  ==================================================  ======
+Net  Straps  y of the points on each strap (um)                  Points
+===  ======  ==================================================  ======
+VDD  11      26.071, 76.071, 126.071, 176.071, 226.071, 276.071  66
+VSS  12      26.071, 76.071, 126.071, 176.071, 226.071, 276.071  72
+===  ======  ==================================================  ======
+
+The chip must feed the block at least at these points, or the drop must be
+solved again with the chip's own feed points. The figures of section 3.3 are
+the block's drop alone, and the chip's drop up to the feed points adds to
+them.
+
+3.3  Static drop
+----------------
+
+The drop of each revision at SS is listed below, from the sign-off runs. The
+power is that of the testbench's sustained workload at SS, run at each
+revision's own clock. The limit is 3% per rail, 18.9 mV at 0.63 V.
+
+========  ======  ========  ========  ===============  ===============
+Revision  Run     Clock     Power     VDD drop         VSS drop
+========  ======  ========  ========  ===============  ===============
+A         run-17  925.9 ps  119.9 mW  1.55% (9.8 mV)   2.08% (13.1 mV)
+B         run-18  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
+========  ======  ========  ========  ===============  ===============
+
+In both runs and on both rails the worst point is a buffer of the macros'
+clock tree at (107.676, 291.87) um, north of the last row of feed points. The
+macros' power comes from their typical-only Liberty and the per-macro figures
+of the specification's limits (1.5 mW for each bucket macro and 2.5 mW for
+each key or record macro), so all these figures are estimates.
+
+===========
+4  Keep-out
+===========
+
+The block leaves a keep-out for the die's process and thermal monitor, which
+the die floorplan places. Its figures are listed below, as set by the
+floorplan script and read from run-17's layout.
+
++------------+-----------------------------------------------------------------------------+
+| Item       | Value                                                                       |
++============+=============================================================================+
+| Area       | x from 71.36 to 91.36 um, y from 148.22 to 168.22 um (20 by 20 um)          |
++------------+-----------------------------------------------------------------------------+
+| Centre     | (81.36, 158.22) um, one third of the die width from the west edge and half  |
+|            | way up                                                                      |
++------------+-----------------------------------------------------------------------------+
+| Blocked    | placement (hard blockage) and routing on M1, M2 and M3                      |
++------------+-----------------------------------------------------------------------------+
+| Rows       | cut at its edges, so it holds no cell and no tap, and the M1 and M2 rails   |
+|            | stop there                                                                  |
++------------+-----------------------------------------------------------------------------+
+| Above it   | M4 to M7 are free for the block's signal wires. Four pairs of M5 straps and |
+|            | the M8 and M9 mesh cross it.                                                |
++------------+-----------------------------------------------------------------------------+
+
+The chip places the monitor in this area, and the monitor can use M1 to M3
+there. The project's layout check found no cell and no M1 to M3 shape in the
+area on run-17, and revision B's check found it unchanged and empty on
+run-18.
+
+Note that the abstract view covers every layer that holds a shape with one
+obstruction over the whole outline (section 10), so it does not show the
+keep-out. The chip's floorplan must take the area from the table above. The
+GDS shows it as it is.
 
 =========
-3  Clock
+5  Clocks
 =========
 
-``clk`` enters on the west edge. The chip must deliver it to the pin with the
-port budgets of the specification measured from the mean register arrival,
-which the timing models carry as the clock pin's insertion delay. The macros
-are clocked ahead of the registers by design, and the registers' skew is
-evened out on the routed database, so the tree must not be rebuilt or
-buffered inside the block. ``pclk`` enters on the north edge and is
-asynchronous to ``clk``.
+``clk`` enters on the west edge and ``pclk`` on the north edge (section 2.1).
+``pclk`` is asynchronous to ``clk``. Each port feeds its tree directly, and
+the macros' tree of ``clk`` is rooted at the port as well.
 
-========================
-4  Power and IR drop
-========================
+The port budgets of section 9 count from the clock at the register nearest
+the mean register arrival, not from the clock pin. The chip's tree must
+therefore deliver each clock to its pin earlier than to the partner's
+registers by the block's insertion delay, which the timing models carry as
+the minimum and maximum clock-tree path of the clock pin. The mean arrivals
+that sign-off measured are listed below. The tree is the same in both
+revisions, and run-18 gives the same figures as run-17.
 
-The block is fed on its M9 straps, every 21.6 um, with VDD and VSS in pairs.
-The static drop was analysed with a feed point every 50 um along each M9
-strap, 66 for VDD and 72 for VSS. The chip's bumps or its own M9 and upper
-grid must give the block at least that feed, or the drop must be analysed
-again with the chip's feed points. Signals use M1 to M7 only, so the chip may
-route over the block on M8 and above only where its own grid allows.
++----------+----------------------+----------------------+------------+--------------------------+
+| Clock    | Period, A and B      | Mean arrival at SS,  | Port       | Largest offset from the  |
+|          |                      | TT, FF (ps)          | registers  | mean at SS (ps)          |
++==========+======================+======================+============+==========================+
+| ``clk``  | 925.9 ps and 888.9   | 452.9, 336.5, 272.1  | 1,270      | 9.8                      |
+|          | ps, 10 ns in shift   |                      |            |                          |
++----------+----------------------+----------------------+------------+--------------------------+
+| ``pclk`` | 10 ns                | 114.7, 83.2, 66.0    | 80         | 6.6                      |
++----------+----------------------+----------------------+------------+--------------------------+
+
+The clock tree must not be rebuilt or buffered inside the block. The 18
+macros are clocked ahead of the registers by a tree of their own, so that
+their input hold is met without delay cells. The registers' spread was
+narrowed on the routed database by Vt swaps of whole branches, because
+routing moved the arrivals by 24 to 55 ps after the tree was built. A rebuilt
+tree would keep neither. The figures that depend on the tree are listed
+below, from the project's clock check of run-17 and revision B's check of
+run-18.
+
+==========================================  ==============  =================
+Figure                                      Limit           Run-17 and run-18
+==========================================  ==============  =================
+register skew of ``clk`` at SS, both modes  30 ps           27.8 ps
+register skew of ``clk`` at FF                              29.2 ps
+macros' clock lead at FF                    at least 50 ps  62.3 ps or more
+hold cells at macro inputs                  none            0
+==========================================  ==============  =================
+
+=========
+6  Resets
+=========
+
+6.1  Lengths and order
+----------------------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+pins are asynchronous. Each passes a two-stage synchronizer in the domain that
+it resets, so the logic follows the pin by two or three edges of its clock,
+and the clocks must run while a reset is asserted. The minimum lengths are
+listed below.
+
+===========  ==============================================================================
+Reset        Minimum length
+===========  ==============================================================================
+``rst_n``    8 ``clk`` cycles and 4 ``pclk`` cycles (40 ns at 100 MHz), whichever is longer
+``presetn``  4 ``pclk`` cycles (40 ns)
+===========  ==============================================================================
+
+The ``pclk`` figure of ``rst_n`` lets the APB side see the core reset and
+abandon a crossing before the ``clk`` side leaves reset, three edges after the
+pin rises. The two resets can be asserted and released in any order, and
+either can be asserted alone.
+
+6.2  Ports in and after reset
+-----------------------------
+
+The behaviour at the ports is listed below. No port accepts a transfer while
+the logic behind it is in reset.
+
++--------------------+--------------------------------------------------------------------------+
+| Condition          | Ports                                                                    |
++====================+==========================================================================+
+| ``rst_n`` asserted | ``lookup_ready``, ``result_valid`` and ``req_valid`` fall to 0 one edge  |
+|                    | before the rest of the ``clk`` domain enters reset. Lookups in flight    |
+|                    | are discarded without a result. Beats on ``rsp_`` are ignored and not    |
+|                    | counted. An APB access completes with ``apb_pslverr`` = 1 and no effect, |
+|                    | including one whose crossing was in flight.                              |
++--------------------+--------------------------------------------------------------------------+
+| ``rst_n`` released | Descriptors and counters are 0, so every table is disabled.              |
+|                    | ``lookup_ready`` stays 0 for ``DRAIN_CYCLES`` cycles (2,048 by default), |
+|                    | and every beat in this drain window is dropped and counted in            |
+|                    | ``DRAIN_BEATS``. APB works normally, so the tables can be programmed in  |
+|                    | the window.                                                              |
++--------------------+--------------------------------------------------------------------------+
+| ``presetn``        | ``apb_pready`` is 0. The ``clk`` ports go on working. A crossing already |
+| asserted alone     | seen by the ``clk`` side is completed there but not reported.            |
++--------------------+--------------------------------------------------------------------------+
+| ``presetn``        | The next access waits until the crossing handshake is idle.              |
+| released           |                                                                          |
++--------------------+--------------------------------------------------------------------------+
+| ``scan_mode`` = 1  | The synchronizers are bypassed, and both resets follow their pins.       |
++--------------------+--------------------------------------------------------------------------+
+
+===================
+7  Transport engine
+===================
+
+7.1  Obligations
+----------------
+
+The transport engine on the east edge must keep to the rules below. The
+block's behaviour is not defined when they are broken, except for the stray
+beats of section 7.2.
+
++----------------------+----------------------------------------------------------------------+
+| Rule                 | Requirement                                                          |
++======================+======================================================================+
+| Requests             | A lookup to an enabled table gives two requests on one context,      |
+|                      | candidates 0 and 1, in any order and with any spacing. An overflow   |
+|                      | read gives one request with candidate 0.                             |
++----------------------+----------------------------------------------------------------------+
+| Responses            | Each accepted request gets one bucket of two beats.                  |
++----------------------+----------------------------------------------------------------------+
+| Beat order           | Beat 0 (``rsp_last`` = 0, bucket bytes 0 to 63) and then beat 1      |
+|                      | (``rsp_last`` = 1, bytes 64 to 127) in consecutive cycles, with the  |
+|                      | same context and candidate.                                          |
++----------------------+----------------------------------------------------------------------+
+| Order of buckets     | Any order and any gaps between buckets.                              |
++----------------------+----------------------------------------------------------------------+
+| Shortest round trip  | 8 cycles from a request's acceptance on ``req_`` to its beat 0 on    |
+|                      | ``rsp_``.                                                            |
++----------------------+----------------------------------------------------------------------+
+| Flow control         | None on ``rsp_``, which the block never refuses.                     |
++----------------------+----------------------------------------------------------------------+
+| Core reset           | While ``rst_n`` is asserted the engine discards this block's         |
+|                      | outstanding reads, or else it answers each read within 2,000 cycles  |
+|                      | of accepting it.                                                     |
++----------------------+----------------------------------------------------------------------+
+
+The last rule protects the drain window. A read accepted at cycle a is then
+answered by cycle a + 2,001, and the window of 2,048 cycles ends after cycle
+a + 2,056 even after the shortest core reset, so no bucket from before the
+reset can join a lookup attached after it. ``DRAIN_CYCLES`` must stay above
+the engine's answer time.
+
+The block sustains one lookup per four cycles without overflow reads. At a
+constant round trip of 1,023 cycles the testbench measured 4.016 cycles a
+lookup in run-17 and run-18, which is the open item of section 1.
+
+7.2  Stray beats
+----------------
+
+A beat that no outstanding read expects is handled as listed below.
+
++--------------------------------------------+------------------------------------------------+
+| Beat                                       | Outcome                                        |
++============================================+================================================+
+| beat 0 for an idle context, or for a       | dropped with its beat 1, both counted in       |
+| candidate without an outstanding read      | ``STRAY_BEATS``                                |
++--------------------------------------------+------------------------------------------------+
+| beat 1 that does not follow an accepted    | dropped and counted in ``STRAY_BEATS``         |
+| beat 0 of the same context and candidate   |                                                |
++--------------------------------------------+------------------------------------------------+
+| any beat while ``rst_n`` is asserted       | ignored and not counted                        |
++--------------------------------------------+------------------------------------------------+
+| any beat in the drain window               | dropped and counted in ``DRAIN_BEATS``         |
++--------------------------------------------+------------------------------------------------+
+| a beat after the drain window              | joined only if it belongs to a context         |
+|                                            | attached after the window, and otherwise       |
+|                                            | dropped as a stray beat                        |
++--------------------------------------------+------------------------------------------------+
+
+=======
+8  Test
+=======
+
+8.1  Scan chains
+----------------
+
+The block has 17 scan chains, stitched by location after placement. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are clocked by
+``clk`` and chain 16 by ``pclk``. The lengths and inversions below were traced
+from run-17's final netlist, and the project's scan shift simulation flushed
+every chain with them. An inverted chain gives at ``scan_out`` the complement
+of the bit shifted in.
+
+============================  ========  ===============  ========
+Chains                        Clock     Flip-flops each  Inverted
+============================  ========  ===============  ========
+0, 1, 3, 5, 7, 8, 10, 12, 14  ``clk``   789              yes
+2, 4, 6, 9, 11, 13, 15        ``clk``   790              no
+16                            ``pclk``  87               yes
+============================  ========  ===============  ========
+
+The chains hold 12,631 flip-flops in ``clk`` and 87 in ``pclk``. Revision B has
+the same chains, since run-18's rounds added, removed and moved no cell and
+changed only the Vt of 18. The scan shift simulation was not run on run-18's
+netlist.
+
+8.2  Test protocol
+------------------
+
+In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns. In
+functional operation both must be held at 0. Sign-off times each mode with
+the two pins constant, and the equivalence checks compared the netlists with
+both at 0 only.
+
+The flow times changes of ``scan_en`` and ``scan_mode`` with a multicycle path
+of ten core periods for setup and nine for hold, and with a bound of ten core
+periods into the ``pclk`` domain. The reset pins get the same bound through
+the synchronizers' bypass. The reason stated in the constraints is that the
+two pins change only while the clocks are stopped or at the 10 ns shift
+period. The tester must therefore change ``scan_en`` and ``scan_mode`` only
+with the clocks stopped or at the shift period, and let them settle for at
+least ten core periods before the next capture edge. That is 9.26 ns in
+revision A and 8.89 ns in revision B.
+
+The timing models are written in mode ``func``, with both pins at 0, so they
+do not describe shift. Shift timing at the chip level is taken from the
+``shift`` constraints with the netlist and parasitics.
+
+==============
+9  I/O budgets
+==============
+
+9.1  Budgets
+------------
+
+The budgets below are the input and output delays outside the block, against
+the clock at the register nearest the mean arrival (section 5). Minimum delays
+are 0 on every port. The sign-off constraints drive every input with a
+``BUFx4_ASAP7_75t_R`` and load every port with 4 fF. The budgets of mode
+``func`` are listed below.
+
++--------------------------------------+----------+----------------------+----------------------+
+| Ports                                | Clock    | Revision A           | Revision B           |
++======================================+==========+======================+======================+
+| ``lookup_``, ``result_``             | ``clk``  | 40%, 370.4 ps        | 40%, 355.6 ps        |
++--------------------------------------+----------+----------------------+----------------------+
+| ``req_``, ``rsp_``                   | ``clk``  | 50%, 463.0 ps        | 50%, 445.0 ps        |
++--------------------------------------+----------+----------------------+----------------------+
+| ``apb_``                             | ``pclk`` | 4.5 ns               | 4.5 ns               |
++--------------------------------------+----------+----------------------+----------------------+
+| ``scan_in[15:0]``,                   | ``clk``  | 40%, 370.4 ps        | 40%, 355.6 ps        |
+| ``scan_out[15:0]``                   |          |                      |                      |
++--------------------------------------+----------+----------------------+----------------------+
+| ``scan_in[16]``, ``scan_out[16]``    | ``pclk`` | 40%, 4 ns            | 40%, 4 ns            |
++--------------------------------------+----------+----------------------+----------------------+
+| ``rst_n``, ``presetn``               | none     | 925.9 ps (one core   | 888.9 ps (one core   |
+|                                      |          | period) from the     | period) from the     |
+|                                      |          | pin, hold not timed  | pin, hold not timed  |
++--------------------------------------+----------+----------------------+----------------------+
+
+In mode ``shift``, ``clk`` runs at 10 ns and every interface keeps its share of
+that period, in both revisions. The budgets are listed below.
+
+=========================  ====================  ======================
+Ports                      Clock                 Input and output delay
+=========================  ====================  ======================
+``lookup_``, ``result_``   ``clk``               40%, 4.0 ns
+``req_``, ``rsp_``         ``clk``               50%, 5.0 ns
+``apb_``                   ``pclk``              4.5 ns
+``scan_in``, ``scan_out``  ``clk`` and ``pclk``  40%, 4.0 ns
+=========================  ====================  ======================
+
+The timing models leave the driving cell out, so the chip's own drivers are
+timed at the top level.
+
+9.2  Differences between revisions
+----------------------------------
+
+The two revisions differ as listed below. Slack is sign-off's, on the
+extraction, in both modes. It rests on the macros' typical-only Liberty, so
+it is an estimate.
+
++------------------------------------+------------------------------+------------------------------+
+| Item                               | Revision A (run-17)          | Revision B (run-18)          |
++====================================+==============================+==============================+
+| core clock                         | 1.08 GHz, 925.9 ps           | 1.125 GHz, 888.9 ps          |
++------------------------------------+------------------------------+------------------------------+
+| setup and hold uncertainty         | 28 ps and 8 ps               | 27 ps and 8 ps               |
++------------------------------------+------------------------------+------------------------------+
+| ``lookup_`` and ``result_`` budget | 370.4 ps                     | 355.6 ps                     |
++------------------------------------+------------------------------+------------------------------+
+| ``req_`` and ``rsp_`` budget       | 463.0 ps                     | 445.0 ps                     |
++------------------------------------+------------------------------+------------------------------+
+| cells touched against revision A   |                              | 18 of 79,157 (0.02%), Vt     |
+|                                    |                              | swaps to SLVT, against at    |
+|                                    |                              | most 4%                      |
++------------------------------------+------------------------------+------------------------------+
+| SLVT share                         | 1.2%                         | 1.3%                         |
++------------------------------------+------------------------------+------------------------------+
+| setup slack at SS, TT, FF          | +33.6, +167.2, +212.2 ps     | +10.2, +149.1, +194.2 ps     |
++------------------------------------+------------------------------+------------------------------+
+| hold slack at SS, TT, FF           | +2.7, +6.1, +4.5 ps          | +2.7, +6.1, +4.5 ps          |
++------------------------------------+------------------------------+------------------------------+
+| static drop on VDD and VSS         | 1.55% and 2.08% at 119.9 mW  | 1.61% and 2.15% at 123.5 mW  |
++------------------------------------+------------------------------+------------------------------+
 
 ==================
-5  Test and resets
+10  Hand-off views
 ==================
 
-Sixteen scan chains run in ``clk`` and one in ``pclk``, on ``scan_in`` and
-``scan_out``. ``scan_en`` and ``scan_mode`` must be held at 0 in functional
-operation. ``rst_n`` and ``presetn`` are asynchronous and pass two-stage
-synchronizers inside the block.
+10.1  Files
+-----------
+
+``make views`` writes the views of each revision into ``build/views/reva`` and
+``build/views/revb``, from revision A's final database (run-17) and from
+revision B's last ECO round (run-18). The files of each revision are listed
+below.
+
++------------------------------+-----------------+------------------------------------------------+
+| File                         | Content         | How it is made                                 |
++==============================+=================+================================================+
+| ``natrolite_hpe.lef``        | abstract with   | ``write_abstract_lef -bloat_occupied_layers``  |
+|                              | pins and        | in the SS session. Every layer that holds a    |
+|                              | obstructions    | shape becomes one obstruction over the         |
+|                              |                 | outline.                                       |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe_SS.lib``,    | timing models   | ``write_timing_model``, one corner per         |
+| ``natrolite_hpe_TT.lib``,    | of mode         | OpenROAD session, each with that corner's      |
+| ``natrolite_hpe_FF.lib``     | ``func``        | parasitics and the sign-off constraints of     |
+|                              |                 | mode ``func``. The ports' driving cell is left |
+|                              |                 | out of the constraints, because the model      |
+|                              |                 | would otherwise count it into every arc.       |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe.v``          | netlist without | written from the final database                |
+|                              | power pins      |                                                |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe.pwr.v``      | netlist with    | written from the final database                |
+|                              | ``VDD`` and     |                                                |
+|                              | ``VSS`` pins    |                                                |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe_SS.spef``,   | parasitics      | The kit's extraction rules hold one corner,    |
+| ``natrolite_hpe_TT.spef``,   |                 | and sign-off uses that one extraction at all   |
+| ``natrolite_hpe_FF.spef``    |                 | three corners, so the three files hold the     |
+|                              |                 | same extraction under the corner names.        |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe.func.sdc``,  | constraints of  | The mode's sign-off constraints are read on    |
+| ``natrolite_hpe.shift.sdc``  | each mode       | the final database at SS with the extraction   |
+|                              |                 | and written out by ``write_sdc``, so each port |
+|                              |                 | budget's reference pin is resolved to the      |
+|                              |                 | register chosen at the mean arrival.           |
++------------------------------+-----------------+------------------------------------------------+
+| ``natrolite_hpe.gds``        | layout          | streamed by the flow with the kit's cell       |
+|                              |                 | layouts. The macros stay empty cells under the |
+|                              |                 | kit's names, since the kit has no layout for   |
+|                              |                 | them.                                          |
++------------------------------+-----------------+------------------------------------------------+
+
+10.2  Basis
+-----------
+
+Every view comes from a database that is not signed off (section 1). The
+SRAM macros have typical-only Liberty, which the constraints derate by 10%, so
+every figure on a path through a macro is an estimate, in the models as in
+these notes. The parasitics come from one extraction corner. In each sign-off
+run the DRC deck ran on 160 of the die's 800 windows, and the other windows
+were not checked. The kit has no LVS deck, so LVS traced the GDS's metal and
+vias to the cells' pins, with the macros taken as their LEF pins.
+
+10.3  Read-back and comparison
+------------------------------
+
+``make views-check`` reads every view of both revisions back and fails on a
+missing or unreadable one. The SS model of each revision is compared with
+flat timing of its final database, interface by interface, and the result is
+recorded in the release run's record. These notes give no figures of either.

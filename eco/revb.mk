@@ -36,29 +36,3 @@ revb: revb-round$(REVB_LAST)
 	cp -r $(FLOW_BUILD)/revb_round$(REVB_LAST)/final $(FLOW_BUILD)/revb/final
 	cat $(foreach round,$(REVB_ROUNDS),$(FLOW_BUILD)/revb_round$(round)/touched.txt) | sort -u > $(FLOW_BUILD)/revb/final/touched.txt
 	@echo "revb: $$(wc -l < $(FLOW_BUILD)/revb/final/touched.txt) cells touched in rounds $(REVB_ROUNDS)"
-
-# -----------------------------------------------------------------------------
-# Hand-off views
-# -----------------------------------------------------------------------------
-
-# Abstract LEF and SS and FF timing models of each revision, from its final
-# database and extraction and its functional-mode constraints
-VIEWS_DIR = $(HPE_ROOT)/build/views
-
-.PHONY: views
-views:
-	@for revision in reva revb; do \
-	  case $$revision in \
-	    reva) odb=$(FLOW_BUILD)/final; sdc=$(HPE_ROOT)/constraints/natrolite_hpe.func.sdc ;; \
-	    revb) odb=$(FLOW_BUILD)/revb/final; sdc=$(HPE_ROOT)/eco/natrolite_hpe_revb.func.sdc ;; \
-	  esac; \
-	  for corner in SS FF; do \
-	    mkdir -p $(VIEWS_DIR)/$$revision; \
-	    HPE_VIEWS_ODB=$$odb/natrolite_hpe.odb HPE_VIEWS_SPEF=$$odb/natrolite_hpe.spef HPE_VIEWS_SDC=$$sdc \
-	    HPE_VIEWS_CORNER=$$corner HPE_VIEWS_OUT=$(VIEWS_DIR)/$$revision \
-	      $(OPENROAD_RUN) $(HPE_ROOT)/flow/views.tcl > $(VIEWS_DIR)/$$revision/views_$$corner.log 2>&1 || \
-	      { tail -20 $(VIEWS_DIR)/$$revision/views_$$corner.log; exit 1; }; \
-	  done; \
-	  cp $$odb/natrolite_hpe.gds $$odb/natrolite_hpe.v $(VIEWS_DIR)/$$revision/; \
-	done; \
-	ls -l $(VIEWS_DIR)/reva $(VIEWS_DIR)/revb

@@ -74,3 +74,39 @@ and the workload run fails (``+verilator+rand+reset+0``, first mismatch at
 cycle 2,368), but the mutant runs start from ones. The
 survivor stays listed. A test that reads a row twice between writes would
 catch it, and the design never does that.
+
+A bench run that starts the macros from zeros was tried against this
+survivor, on commit 28d9f88 with a patch that was not landed. The macro
+models cleared every row at time zero under ``+macro_fill=zero``, and the
+workload was added to the bench runs with that plusarg. The new run passed
+from starts of ones, zeros and random values, and the partial sign-off run
+(lock, design, bench, coverage and mutants) passed, but survivor 21 was not
+caught. Its lines:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 283 s
+         note: survivor 21 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_bucket_store.macro_write (Yosys's $memwr_v2, pin ADDR, bit 0 of 2)
+         note: survivor 25 (all): rtl/hpe_join.sv:200: the value after 'if (valid_r3) begin' stuck at 0, in the logic of u_join.join_hopscotch
+   figures: bench_cycles_per_lookup=3.998 bench_rt1023_cycles_per_lookup=4.016
+
+The mutant does not depend on the macros' contents. It stores bank 1, lane
+2's write enable into bank 0's entry, so the register ``macro_write[1][2]``
+is never written and keeps its start value, and that register has no reset.
+The workload run on the mutant gave the results below.
+
+===============  ====================  ====================================
+Simulator start  ``+macro_fill=zero``  Result
+===============  ====================  ====================================
+ones             given                 passes
+ones             not given             passes
+zeros            given                 fails, first mismatch at cycle 2,368
+zeros            not given             fails, first mismatch at cycle 2,368
+===============  ====================  ====================================
+
+The mutant runs start every register from ones, and the bench cannot clear
+a register inside the design. A bench run that set the simulator's own start
+value would override the sign-off command's setting for its mutant runs, and
+the project does not do that. The fill run caught no mutant and added no
+coverage, so it was not landed, and survivor 21 stays listed with this
+reason.

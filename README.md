@@ -80,10 +80,12 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of `.ci/run`: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the four-state reset simulation and its fault case, the floorplan check and the early sign-off run |
-| `make signoff` | both revisions to GDS, `signoff run` whole on each configuration, then the project's checks of each and their fault cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same runs |
+| `make signoff` | both revisions to GDS, `signoff run` whole on each configuration, the project's checks of each and their fault cases, and the hand-off views with their read-back; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same runs |
+| `make release` | `signoff run --release` on both configurations, on the databases of the last `make signoff` |
 | `make final` | revision A to the final database, netlist, parasitics and GDS under `build/flow/final/` |
 | `make revb` | revision A, then revision B's ECO rounds (`eco/`), each with fill, extraction and GDS; revision B's views end in `build/flow/revb/final/` |
-| `make views` | abstract LEF, SS and FF timing models, GDS and netlist of each revision under `build/views/` |
+| `make views` | each revision's abstract LEF, SS, TT and FF timing models, netlists with and without supply pins, SPEF by corner, constraints of both modes and GDS under `build/views/`, then `make views-check` |
+| `make views-check` | reads every view back (LEF and Liberty in OpenROAD, both netlists linked, each SPEF and SDC read onto the netlist, the GDS in KLayout); `views-check-fault` must fail on a truncated LEF and on a constraint naming a missing port |
 | `make path-reports PATH_REVISION=reva` | worst setup paths at SS, hold paths at FF, failing endpoints by unit and slack bands, from a sign-off run's extraction (`revb` for revision B's constraints) |
 | `make bench` | the bench on the RTL, as sign-off runs it |
 | `make bench-sc4` | the whole bench on a copy of the top with four slot comparators |
