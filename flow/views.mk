@@ -96,3 +96,29 @@ views: $(addprefix views-,$(VIEWS_REVISIONS))
 	$(MAKE) --no-print-directory views-check
 
 views-check: $(addprefix views-check-,$(VIEWS_REVISIONS)) views-check-fault
+
+# -----------------------------------------------------------------------------
+# Model against flat timing
+# -----------------------------------------------------------------------------
+
+# The SS model in a one-instance wrapper against flat timing of the final
+# database, worst slack by interface, both under the functional constraints
+.PHONY: $(addprefix views-compare-,$(VIEWS_REVISIONS)) views-compare
+$(addprefix views-compare-,$(VIEWS_REVISIONS)): views-compare-%:
+	@mkdir -p $(VIEWS_DIR)/$*/logs
+	HPE_VIEWS_OUT=$(VIEWS_DIR)/$* HPE_VIEWS_ODB=$(call views_database,$*)/natrolite_hpe.odb HPE_COMPARE_PART=flat \
+	  $(OPENROAD_RUN) $(HPE_ROOT)/flow/views_compare.tcl > $(VIEWS_DIR)/$*/logs/compare_flat.log 2>&1 || \
+	  { tail -5 $(VIEWS_DIR)/$*/logs/compare_flat.log; exit 1; }
+	HPE_VIEWS_OUT=$(VIEWS_DIR)/$* HPE_COMPARE_PART=model \
+	  sta -no_init -no_splash -exit $(HPE_ROOT)/flow/views_compare.tcl > $(VIEWS_DIR)/$*/logs/compare_model.log 2>&1 || \
+	  { tail -5 $(VIEWS_DIR)/$*/logs/compare_model.log; exit 1; }
+	@grep "reference" $(VIEWS_DIR)/$*/logs/compare_flat.log
+	@echo "interface side delay flat model difference" > $(VIEWS_DIR)/$*/compare/compare.txt
+	@join -j1 <(awk '{print $$1"/"$$2"/"$$3, $$4}' $(VIEWS_DIR)/$*/compare/flat.txt | sort) \
+	          <(awk '{print $$1"/"$$2"/"$$3, $$4}' $(VIEWS_DIR)/$*/compare/model.txt | sort) | \
+	  awk '{ split($$1, key, "/"); diff = ($$2 == "none" || $$3 == "none") ? "none" : sprintf("%.1f", $$3 - $$2); \
+	         print key[1], key[2], key[3], $$2, $$3, diff }' >> $(VIEWS_DIR)/$*/compare/compare.txt
+	@column -t $(VIEWS_DIR)/$*/compare/compare.txt
+	@if grep -q none $(VIEWS_DIR)/$*/compare/compare.txt; then echo "views-compare-$*: an interface has no path"; exit 1; fi
+
+views-compare: $(addprefix views-compare-,$(VIEWS_REVISIONS))
