@@ -213,10 +213,9 @@ there. The project's layout check found no cell and no M1 to M3 shape in the
 area on run-17, and revision B's check found it unchanged and empty on
 run-18.
 
-Note that the abstract view covers every layer that holds a shape with one
-obstruction over the whole outline (section 10), so it does not show the
-keep-out. The chip's floorplan must take the area from the table above. The
-GDS shows it as it is.
+The abstract view leaves the keep-out open on M1, M2 and M3 (section 10).
+It has no placement blockage, so the chip's floorplan must take the area for
+the monitor from the table above.
 
 =========
 5  Clocks
@@ -531,7 +530,8 @@ below.
 | ``natrolite_hpe.lef``        | abstract with   | ``write_abstract_lef -bloat_occupied_layers``  |
 |                              | pins and        | in the SS session. Every layer that holds a    |
 |                              | obstructions    | shape becomes one obstruction over the         |
-|                              |                 | outline.                                       |
+|                              |                 | outline, except that the keep-out's routing    |
+|                              |                 | blockages are cut out of M1, M2 and M3.        |
 +------------------------------+-----------------+------------------------------------------------+
 | ``natrolite_hpe_SS.lib``,    | timing models   | ``write_timing_model``, one corner per         |
 | ``natrolite_hpe_TT.lib``,    | of mode         | OpenROAD session, each with that corner's      |
