@@ -17,8 +17,9 @@ working concrete cases through it: ordinary traffic, limits, errors and mode
 changes, and the budgets. Rows DR-1 to DR-9 come from that review, and rows
 DR-10 to DR-12 from a second review of the revised plan. Row DR-13 records a
 limit of the requirement itself, found when the rate at a 1,023-cycle round
-trip was derived, and rows DR-14 to DR-16 come from reading the routed
-database of run-15 ahead of revision B. Each finding is listed below with its
+trip was derived, rows DR-14 to DR-16 come from reading the routed
+database of run-15 ahead of revision B, and rows DR-17 and DR-18 from
+reading the hand-off views back. Each finding is listed below with its
 failing case, its severity, the fix and the test or run that covers it. A row
 reads not yet covered where no run has checked it so far.
 
@@ -187,6 +188,25 @@ reads not yet covered where no run has checked it so far.
 |       | worst paths, more than half of  |          |                             |                                 |
 |       | the 4% that revision B may      |          |                             |                                 |
 |       | touch.                          |          |                             |                                 |
++-------+---------------------------------+----------+-----------------------------+---------------------------------+
+| DR-17 | The block's timing models carry | medium   | None in the model, which    | make views-compare on run-19    |
+|       | no OCV. write_timing_model      |          | the tool cannot derate. The | and run-20 (record of the       |
+|       | leaves out the constraints'     |          | integration notes give the  | release run)                    |
+|       | derates and takes an ideal edge |          | differences by interface,   |                                 |
+|       | at the clock pin, so against    |          | and the chip's sign-off     |                                 |
+|       | flat timing of the same ports   |          | times the block's ports     |                                 |
+|       | the SS model of run-19 reads    |          | flat with the netlist and   |                                 |
+|       | the core interfaces' inputs 14  |          | SPEF views.                 |                                 |
+|       | to 19 ps better for setup and   |          |                             |                                 |
+|       | 55 to 57 ps better for hold,    |          |                             |                                 |
+|       | and the APB inputs 17 and 20 ps |          |                             |                                 |
+|       | better.                         |          |                             |                                 |
++-------+---------------------------------+----------+-----------------------------+---------------------------------+
+| DR-18 | The abstract view covered every | medium   | The views stage cuts the    | make views in run-19 and run-20 |
+|       | occupied layer over the whole   |          | block's routing blockages   | (the abstracts of the release   |
+|       | outline, so it hid the keep-out |          | out of those layers' cover, | run)                            |
+|       | on M1 to M3 from the chip.      |          | and fails when it finds     |                                 |
+|       |                                 |          | none.                       |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
 
 Runs named ``test=...`` are runs of the testbench selected by plusargs. The

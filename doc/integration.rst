@@ -23,11 +23,14 @@ the same place in the chip floorplan. The APB clock and scan shift run at
 
 The port protocols are given in the Natrolite-HPE Interface document, and the
 design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
-below names the run that made it. Revision A is run-17, a rebuild from a clean
-checkout, and revision B is run-18, its timing ECO rounds on run-17's routed
-database. Neither revision is signed off. In both sign-off runs the only item
-that did not pass is the goal of the lookup rate at a 1,023-cycle round trip
-(4.016 cycles a lookup against 4.0).
+below names the run that made it. Both revisions come from the release run
+of release 1.0, one ``make signoff`` from a clean checkout of commit eaf1187.
+Revision A is run-19, and revision B is run-20, its timing ECO rounds on
+run-19's routed database. Run-19's layout, netlist and extraction are
+identical to those of run-17. Neither revision is signed off. In both
+whole sign-off runs the only item that did not pass is the goal of the
+lookup rate at a 1,023-cycle round trip (4.016 cycles a lookup against 4.0),
+and the release runs of both revisions failed on that item alone.
 
 The main physical figures of the block are listed below.
 
@@ -40,8 +43,8 @@ Coordinates     die coordinates in um, origin at the south-west corner of the di
 Signal layers   M1 to M7, with the pins on M4 and M5
 Power grid      rails on M1 and M2, straps on M5, M8 and M9, supply pins on M9
 SRAM macros     16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
-Standard cells  79,157 placed, without taps (run-17 and run-18)
-Utilization     51.2% of the core less the keep-out (run-17 and run-18)
+Standard cells  79,157 placed, without taps (run-19 and run-20)
+Utilization     51.5% of the core less the keep-out (run-19 and run-20)
 ==============  =================================================================
 
 =======
@@ -56,8 +59,8 @@ the west and east edges and on M5 on the north and south edges. Pins lie on
 the routing tracks, at least two tracks (0.096 um) apart. The pins of each
 interface are listed below with their span along the edge, which is y on the
 west and east edges and x on the north and south edges. The figures were
-measured on the routed database of run-17. Revision B has the same pins, which
-its sign-off run holds frozen, and run-18's layout places them identically.
+measured on the routed database of run-19. Revision B has the same pins, which
+its sign-off run holds frozen, and run-20's layout places them identically.
 
 +---------------+-------+--------+--------+----------------+---------------------------+
 | Ports         | Pins  | Edge   | Layer  | Pitch (um)     | Span along the edge (um)  |
@@ -99,7 +102,7 @@ and ``lookup_key`` shares its span with ``clk``, ``lookup_table`` and
 
 The flow confines the west and east pins to the middle band between the inner
 bank rows, and the north and south pins to the strip west of the bank rows.
-The table below compares the measured spans of run-17 with those windows.
+The table below compares the measured spans of run-19 with those windows.
 
 =====  ====  ==================  ============================
 Edge   Pins  Measured span (um)  Window of the floorplan (um)
@@ -111,7 +114,7 @@ south  36    0.732 to 49.980     0 to 50.000
 =====  ====  ==================  ============================
 
 The 990 signal pins and the two supply pins make 992 ports, every one with
-its label on its pin in run-17's LVS.
+its label on its pin in run-19's LVS.
 
 ========
 3  Power
@@ -122,7 +125,7 @@ its label on its pin in run-17's LVS.
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the M9
 straps, which run from y = 1.071 to 315.369 um. The grid is listed below, as
-built by the flow's power stage and measured on run-17's database. The M8
+built by the flow's power stage and measured on run-19's database. The M8
 pitch is 10.8 um from run-17 on, and revision B keeps the grid unchanged on
 every layer.
 
@@ -173,8 +176,8 @@ revision's own clock. The limit is 3% per rail, 18.9 mV at 0.63 V.
 ========  ======  ========  ========  ===============  ===============
 Revision  Run     Clock     Power     VDD drop         VSS drop
 ========  ======  ========  ========  ===============  ===============
-A         run-17  925.9 ps  119.9 mW  1.55% (9.8 mV)   2.08% (13.1 mV)
-B         run-18  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
+A         run-19  925.9 ps  119.9 mW  1.55% (9.8 mV)   2.08% (13.1 mV)
+B         run-20  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
 ========  ======  ========  ========  ===============  ===============
 
 In both runs and on both rails the worst point is a buffer of the macros'
@@ -189,7 +192,7 @@ each key or record macro), so all these figures are estimates.
 
 The block leaves a keep-out for the die's process and thermal monitor, which
 the die floorplan places. Its figures are listed below, as set by the
-floorplan script and read from run-17's layout.
+floorplan script and read from run-19's layout.
 
 +------------+-----------------------------------------------------------------------------+
 | Item       | Value                                                                       |
@@ -210,8 +213,8 @@ floorplan script and read from run-17's layout.
 
 The chip places the monitor in this area, and the monitor can use M1 to M3
 there. The project's layout check found no cell and no M1 to M3 shape in the
-area on run-17, and revision B's check found it unchanged and empty on
-run-18.
+area on run-19, and revision B's check found it unchanged and empty on
+run-20.
 
 The abstract view leaves the keep-out open on M1, M2 and M3 (section 10).
 It has no placement blockage, so the chip's floorplan must take the area for
@@ -231,7 +234,7 @@ therefore deliver each clock to its pin earlier than to the partner's
 registers by the block's insertion delay, which the timing models carry as
 the minimum and maximum clock-tree path of the clock pin. The mean arrivals
 that sign-off measured are listed below. The tree is the same in both
-revisions, and run-18 gives the same figures as run-17.
+revisions, and run-20 gives the same figures as run-19.
 
 +----------+----------------------+----------------------+------------+--------------------------+
 | Clock    | Period, A and B      | Mean arrival at SS,  | Port       | Largest offset from the  |
@@ -249,11 +252,11 @@ their input hold is met without delay cells. The registers' spread was
 narrowed on the routed database by Vt swaps of whole branches, because
 routing moved the arrivals by 24 to 55 ps after the tree was built. A rebuilt
 tree would keep neither. The figures that depend on the tree are listed
-below, from the project's clock check of run-17 and revision B's check of
-run-18.
+below, from the project's clock check of run-19 and revision B's check of
+run-20.
 
 ==========================================  ==============  =================
-Figure                                      Limit           Run-17 and run-18
+Figure                                      Limit           Run-17 and run-20
 ==========================================  ==============  =================
 register skew of ``clk`` at SS, both modes  30 ps           27.8 ps
 register skew of ``clk`` at FF                              29.2 ps
@@ -360,7 +363,7 @@ the engine's answer time.
 
 The block sustains one lookup per four cycles without overflow reads. At a
 constant round trip of 1,023 cycles the testbench measured 4.016 cycles a
-lookup in run-17 and run-18, which is the open item of section 1.
+lookup in run-19 and run-20, which is the open item of section 1.
 
 7.2  Stray beats
 ----------------
@@ -395,7 +398,7 @@ A beat that no outstanding read expects is handled as listed below.
 The block has 17 scan chains, stitched by location after placement. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are clocked by
 ``clk`` and chain 16 by ``pclk``. The lengths and inversions below were traced
-from run-17's final netlist, and the project's scan shift simulation flushed
+from run-19's final netlist, and the project's scan shift simulation flushed
 every chain with them. An inverted chain gives at ``scan_out`` the complement
 of the bit shifted in.
 
@@ -408,8 +411,8 @@ Chains                        Clock     Flip-flops each  Inverted
 ============================  ========  ===============  ========
 
 The chains hold 12,631 flip-flops in ``clk`` and 87 in ``pclk``. Revision B has
-the same chains, since run-18's rounds added, removed and moved no cell and
-changed only the Vt of 18. The scan shift simulation was not run on run-18's
+the same chains, since run-20's rounds added, removed and moved no cell and
+changed only the Vt of 18. The scan shift simulation was not run on run-20's
 netlist.
 
 8.2  Test protocol
@@ -489,7 +492,7 @@ extraction, in both modes. It rests on the macros' typical-only Liberty, so
 it is an estimate.
 
 +------------------------------------+------------------------------+------------------------------+
-| Item                               | Revision A (run-17)          | Revision B (run-18)          |
+| Item                               | Revision A (run-19)          | Revision B (run-20)          |
 +====================================+==============================+==============================+
 | core clock                         | 1.08 GHz, 925.9 ps           | 1.125 GHz, 888.9 ps          |
 +------------------------------------+------------------------------+------------------------------+
@@ -520,8 +523,8 @@ it is an estimate.
 -----------
 
 ``make views`` writes the views of each revision into ``build/views/reva`` and
-``build/views/revb``, from revision A's final database (run-17) and from
-revision B's last ECO round (run-18). The files of each revision are listed
+``build/views/revb``, from revision A's final database (run-19) and from
+revision B's last ECO round (run-20). The files of each revision are listed
 below.
 
 +------------------------------+-----------------+------------------------------------------------+
@@ -575,10 +578,66 @@ run the DRC deck ran on 160 of the die's 800 windows, and the other windows
 were not checked. The kit has no LVS deck, so LVS traced the GDS's metal and
 vias to the cells' pins, with the macros taken as their LEF pins.
 
-10.3  Read-back and comparison
-------------------------------
+10.3  Read-back
+---------------
 
-``make views-check`` reads every view of both revisions back and fails on a
-missing or unreadable one. The SS model of each revision is compared with
-flat timing of its final database, interface by interface, and the result is
-recorded in the release run's record. These notes give no figures of either.
+``make views-check`` reads every view of both revisions back. The abstract
+and the three timing models are read by OpenROAD and must hold the
+netlist's 990 signal ports and the two supplies. Both netlists must link
+against the PDK's cells and the 18 macros with equal instance counts
+(1,229,285, fill included). Each SPEF is read onto the netlist, and only
+drivers of nets without a load may be left unannotated (212, the unused bits
+of the bucket gather). Each SDC is read onto the netlist with every object
+matched, and KLayout must find the top cell and the 18 macros in the GDS.
+The stage fails on a truncated abstract and on a constraint naming a missing
+port. In the release run every view of both revisions read back.
+
+10.4  Timing models against flat timing
+---------------------------------------
+
+``make views-compare`` times the SS model of each revision in a
+one-instance wrapper under the functional constraints and compares it with
+flat timing of the final database. The port budgets are moved from the
+reference register to the clock pin by that register's flat arrival after
+the pin (392.3 ps early and 445.9 ps late for ``clk`` at SS, 84.9 and
+97.6 ps for ``pclk``). The worst slack of each interface in
+revision A (run-19) is listed below, in ps. Revision B (run-20) gives the
+same differences to within 0.1 ps.
+
+=========  =======  ======  =======  =======  ==========
+Interface  Side     Check   Flat     Model    Difference
+=========  =======  ======  =======  =======  ==========
+lookup     inputs   setup   84.3     101.5    +17.2
+lookup     inputs   hold    94.0     150.0    +56.0
+lookup     outputs  setup   314.1    325.8    +11.7
+lookup     outputs  hold    171.1    176.2    +5.1
+result     inputs   setup   78.4     97.0     +18.6
+result     inputs   hold    74.1     128.7    +54.6
+result     outputs  setup   362.3    373.7    +11.4
+result     outputs  hold    86.6     91.0     +4.4
+request    inputs   setup   103.2    117.4    +14.2
+request    inputs   hold    55.9     110.8    +54.9
+request    outputs  setup   171.1    181.6    +10.5
+request    outputs  hold    95.3     99.2     +3.9
+response   inputs   setup   39.2     55.1     +15.9
+response   inputs   hold    69.4     126.1    +56.7
+apb        inputs   setup   5043.8   5061.0   +17.2
+apb        inputs   hold    88.0     108.2    +20.2
+apb        outputs  setup   5244.8   5240.0   -4.8
+apb        outputs  hold    141.3    152.7    +11.4
+=========  =======  ======  =======  =======  ==========
+
+The models are optimistic, most of all for hold at the inputs.
+``write_timing_model`` leaves out the constraints' OCV derates (a model
+written with derates of 0.8 and 1.2 has the same arcs as one written with
+0.95 and 1.05), and it takes an ideal edge at the clock pin, since the
+driving cell is left out. The wrapper applies the 5% derate to the models'
+delay arcs, as a chip would, but the setup and hold arcs at the inputs stay
+underated. A model written with the 107.6 ps edge that the constraints'
+driver gives at ``clk`` moved the input hold difference to about +32 ps and
+the input setup difference to about +41 ps, so no single setting makes the
+model agree with flat timing. The models therefore serve floorplanning and
+budgeting at the chip level. The chip's sign-off must time the block's port
+paths flat, with the netlist and SPEF views, or else keep at least 60 ps of
+hold and 20 ps of setup margin at the block's inputs and 15 ps at its
+outputs when it uses the models.

@@ -45,10 +45,10 @@ $(addprefix views-,$(VIEWS_REVISIONS)): views-%:
 	for corner in SS TT FF; do cp $(call views_database,$*)/natrolite_hpe.spef $(VIEWS_DIR)/$*/natrolite_hpe_$$corner.spef; done
 	@status=0; pids=""; \
 	for corner in SS TT FF; do \
-	  ( $(call views_session,$*,model,$$corner,func) ) & pids="$$pids $$!"; \
+	  ( $(call views_session,$*,model,$${corner},func) ) & pids="$$pids $$!"; \
 	done; \
 	for mode in func shift; do \
-	  ( $(call views_session,$*,constraints,SS,$$mode) ) & pids="$$pids $$!"; \
+	  ( $(call views_session,$*,constraints,SS,$${mode}) ) & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	if [ $$status -ne 0 ]; then grep -H -E "ERROR|Error" $(VIEWS_DIR)/$*/logs/*.log | head -20; echo "views-$*: a session failed"; exit 1; fi

@@ -44,6 +44,9 @@ run-16  979e6a5     sign-off   +2.3          0.0           +2.3    0         0  
 run-17  5e2c95a     global     +30.3         0.0           +10.0   0         n/a    10,989.4 (79,157 cells)
 run-17  5112f44     sign-off   +33.6         0.0           +4.5    0         0      10,989.4 (79,157 cells)
 run-18  1b88150     sign-off   +10.2         0.0           +4.5    0         0      10,989.4 (79,157 cells)
+run-19  eaf1187     global     +30.3         0.0           +10.0   0         n/a    10,989.4 (79,157 cells)
+run-19  eaf1187     sign-off   +33.6         0.0           +4.5    0         0      10,989.4 (79,157 cells)
+run-20  eaf1187     sign-off   +10.2         0.0           +4.5    0         0      10,989.4 (79,157 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -75,3 +78,11 @@ ended SIGNOFF OPEN on the rate at a 1,023-cycle round trip alone.
 Note 6: run-18 is revision B, the ECO rounds on run-17's database, timed at
 888.9 ps (record "Revision B: timing ECO rounds at 1.125 GHz"). Its round 1
 swapped 18 cells to SLVT, which leaves the area unchanged.
+
+Note 7: runs 19 and 20 are the release run of release 1.0, one ``make
+signoff`` and one ``make release`` from a clean checkout of commit eaf1187
+(record "Runs 19 and 20: release 1.0 from a clean checkout"). Run-19 is
+revision A and repeats run-17 exactly, and run-20 is revision B on it. Both
+whole sign-off runs ended SIGNOFF OPEN on the rate at a 1,023-cycle round
+trip alone. Their figures, written by ``--record``, equal those of runs 17
+and 18, so ``runs/signoff.csv`` did not change.

@@ -16,28 +16,36 @@ slot. It is one flat block, `natrolite_hpe`, in the ASAP7 PDK at 1.08 GHz
 (revision A) and 1.125 GHz (revision B), with 16 `fakeram7_64x256` bucket macros and two `fakeram_256x128` key and
 record macros.
 
-<img src="runs/images/run17_routed.png" width="260" alt="routed layout">
+<img src="runs/images/run19_routed.png" width="260" alt="routed layout">
 
 Revision B runs the same block at 1.125 GHz. It is a timing ECO on revision
 A's routed database (`eco/`), with the RTL, netlist function, outline, pins,
 macros, power grid and clock tree unchanged, and it has its own sign-off
 configuration, `signoff/natrolite_hpe_revb.toml`.
 
+Release 1.0 is commit eaf1187 (tag `release-1.0`). Its release run, one
+`make signoff` from a clean checkout followed by `make release`, built both
+revisions to GDS and wrote their hand-off views (runs 19 and 20, record
+"Runs 19 and 20: release 1.0 from a clean checkout"). The commits after it
+add the release run's records and documents and mend the file names of the
+views stage's logs. They change no RTL, constraint or flow setting.
+
 Neither revision is signed off. The block is signed off when a whole
-`signoff` run gives SIGNOFF PASS and the project's checks pass. The last
-runs, from a clean checkout, left one item open in each revision: the
-lookup rate at a 1,023-cycle round trip, 4.016 cycles a lookup against 4.0.
-Revision A's run (run-17) ended SIGNOFF OPEN on it. Revision B's (run-18)
-ended SIGNOFF FAIL on it alone, since the pending row then named revision A
-only; with the row widened to both (commit c66a616) its goals check reads
-OPEN. No design with registered request and response ports reaches 4.0
-there (the specification's section 2.4 derives this), so it stays listed in
-`signoff/pending`. Every other check of both configurations passed, and so
-did the project's checks of both revisions. The RTL is frozen at commit 0e27259, and the outline is
-fixed (core 241.92 by 314.28 um). The specification is
-`doc/specification.rst`, the port-level reference is `doc/interface.rst`,
-the integration notes are `doc/integration.rst`, and the review findings
-are in `doc/design_review.rst`.
+`signoff` run gives SIGNOFF PASS and the project's checks pass. In the
+release run, revision A's whole run (run-19) ended SIGNOFF OPEN with 27
+checks passed, and revision B's (run-20) ended SIGNOFF OPEN with 28 passed.
+The one open item of each is the lookup rate at a 1,023-cycle round trip,
+4.016 cycles a lookup against 4.0, which no design with registered request
+and response ports reaches (the specification's section 2.4 derives this),
+so it stays listed in `signoff/pending`. `signoff run --release` then failed
+on that item alone in both configurations (SIGNOFF FAIL, 28 checks passed
+in revision A and 29 in revision B). The project's
+checks of both revisions passed, and each of their fault cases failed as it
+must. The RTL is frozen at commit 0e27259, and the outline is fixed (core
+241.92 by 314.28 um). The specification is `doc/specification.rst`, the
+port-level reference is `doc/interface.rst`, the integration notes with the
+hand-off views are `doc/integration.rst`, and the review findings are in
+`doc/design_review.rst`.
 
 ## Targets and results
 
@@ -55,17 +63,16 @@ corners, from sign-off's own runs.
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 |
 | Rate at a 1,023-cycle round trip | one lookup per four cycles | 4.016 (bench run rt1023), open | 4.016, open |
 | Response register to result port | at most 6 cycles | 5 cycles (6 with four comparators), checked in every bench run | unchanged |
-| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 bench items, 22 of 22 gate-level runs, coverage and mutants pass | bench, gate simulation and coverage pass |
+| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 bench items, 22 of 22 gate-level runs, coverage and mutants pass | the same |
 | Cells | about 50,000 planned | 79,157 placed standard cells without taps (73,411 after synthesis) | 18 cells swapped (0.02%), at most 4% |
 | SLVT share | at most 25% (plan: 15%) | 1.2% | 1.3% |
-| Utilization | 52% on the routed design | 51.2% | 51.2% |
+| Utilization | 52% on the routed design | 51.5% (project layout check) | 51.5% |
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes |
 
-Revision A's figures are from run-17 (`make signoff` from a clean checkout,
-commits 5e2c95a to 5112f44). Revision B's are from run-18, its rounds on
-run-17's database at commit 1b88150 (record "Revision B: timing ECO rounds at 1.125
-GHz").
+Revision A's figures are from run-19 and revision B's from run-20, both
+from the release run at commit eaf1187. Run-19 repeats run-17 exactly: its
+final layout, netlist and extraction are the same.
 
 ## Tools
 
@@ -86,6 +93,7 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make revb` | revision A, then revision B's ECO rounds (`eco/`), each with fill, extraction and GDS; revision B's views end in `build/flow/revb/final/` |
 | `make views` | each revision's abstract LEF, SS, TT and FF timing models, netlists with and without supply pins, SPEF by corner, constraints of both modes and GDS under `build/views/`, then `make views-check` |
 | `make views-check` | reads every view back (LEF and Liberty in OpenROAD, both netlists linked, each SPEF and SDC read onto the netlist, the GDS in KLayout); `views-check-fault` must fail on a truncated LEF and on a constraint naming a missing port |
+| `make views-compare` | each revision's SS timing model in a one-instance wrapper against flat timing of its final database, worst slack by interface |
 | `make path-reports PATH_REVISION=reva` | worst setup paths at SS, hold paths at FF, failing endpoints by unit and slack bands, from a sign-off run's extraction (`revb` for revision B's constraints) |
 | `make bench` | the bench on the RTL, as sign-off runs it |
 | `make bench-sc4` | the whole bench on a copy of the top with four slot comparators |
@@ -96,28 +104,45 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make signoff-record` | a whole sign-off run that renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
-their inputs changes. A whole rebuild of revision A to GDS takes about two and a half hours on 8
-threads, revision B's rounds about 15 minutes, and needs about 36 GB of memory for detailed routing.
+their inputs changes. A whole rebuild of revision A to GDS takes about 95 minutes on 8
+threads and revision B's rounds about 13 minutes, and detailed routing needs
+about 36 GB of memory. The whole `make signoff` took about 3 h 25 min in the
+release run, and `make release` 53 minutes.
 
 ## Status
 
-Closed: setup and hold at every corner in both modes for both revisions,
-the register skew and the macros' lead, the static drop with room for
-revision B, the routing, DRC in the sampled windows, LVS, equivalence, the
-bench on RTL and netlists, coverage and mutants, and the project's own
-checks with their fault cases (run-17 for revision A, run-18 for revision
-B).
+Release 1.0 (commit eaf1187), for each revision:
 
-Open: the lookup rate at a 1,023-cycle round trip (4.016 against 4.0,
-`signoff/pending`), which no design with registered ports can meet. A
-release run of the command (`signoff run --release`) was not made, since it
-would fail on that item. The DRC deck samples 160 of the die's 800 windows in each run, and the others are
-unchecked. The clean checkout has no lock folder, so the lock check read
-N/A in run-17; `signoff lock` passes in the working copy. The whole `make
-signoff` target did not run end to end in one piece in run-17: revision B's
-rounds failed twice and were fixed (commits 51d2a51 and 1b88150), and
-revision B's rounds, its sign-off run and the project's checks of both
-revisions then ran in the same checkout with the same make targets.
+| | Revision A (run-19) | Revision B (run-20) |
+|---|---|---|
+| `signoff run`, whole | SIGNOFF OPEN, 27 passed, open: goals (rate at a 1,023-cycle round trip) | SIGNOFF OPEN, 28 passed, open: the same goal |
+| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) |
+| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must |
+| Hand-off views | written and read back; truncated LEF and missing-port SDC fail the read-back | written and read back |
+| Signed off | no | no |
+
+Closed in both revisions: setup and hold at every corner in both modes,
+the register skew and the macros' lead, the static drop, the routing, DRC in
+the sampled windows, LVS, equivalence, the bench on RTL and netlists,
+coverage and mutants, and the project's own checks.
+
+Open:
+
+- The lookup rate at a 1,023-cycle round trip, 4.016 against 4.0, in both
+  revisions (`signoff/pending`). No design with registered ports can meet
+  it, and the locked goal's comment calls the run a constant 1,023-cycle
+  round trip, though each lookup's second read takes 1,024 cycles there.
+- The DRC deck samples 160 of the die's 800 windows in each run, and the
+  others are unchecked.
+- The timing models are optimistic against flat timing, by up to 19 ps of
+  setup and 57 ps of hold at the inputs (`make views-compare`, record of
+  the release run), because `write_timing_model` leaves out the OCV
+  derates. The integration notes give the margins to keep, or the chip
+  times the block's ports flat from the netlist and SPEF views.
+- Mutant survivors 21 and 25 stay listed in the function-check record with
+  their reasons.
+- The macros have typical-only timing and power, so every figure through
+  them is an estimate.
 
 RTL freeze: the RTL is frozen at commit 0e27259, and any change from here
 needs its reason from a report, a review or a failing test. The outline is
@@ -127,5 +152,5 @@ Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revision B's touched cells, grid and
 keep-out against revision A), `make signoff` runs them after the command.
-`.ci/run` took about 14 minutes on 8 threads from a clean checkout of commit
-000e127, with an empty HOME.
+`.ci/run` took about 11 minutes on 6 threads from a clean checkout of commit
+eaf1187, with an empty HOME.
