@@ -246,6 +246,21 @@ revisions, and run-20 gives the same figures as run-19.
 | ``pclk`` | 10 ns                | 114.7, 83.2, 66.0    | 80         | 6.6                      |
 +----------+----------------------+----------------------+------------+--------------------------+
 
+The timing models carry the tree as the clock pins' minimum and maximum
+clock-tree paths, listed below for the rising edge (run-19, and the same in
+run-20). The minimum is the macros' early tree, and the maximum the latest
+register. The models take no OCV derate and an ideal edge at the pin, so
+these figures lie below the mean arrivals above, which include the
+constraints' driver at the pin (about 36 ps at SS) and the 5% derate.
+
+=========  ==========================  ==========================
+Corner     ``clk`` min / max (ps)      ``pclk`` min / max (ps)
+=========  ==========================  ==========================
+SS         246.7 / 415.9               79.2 / 91.7
+TT         197.1 / 320.8               61.3 / 71.3
+FF         168.6 / 267.9               51.1 / 59.6
+=========  ==========================  ==========================
+
 The clock tree must not be rebuilt or buffered inside the block. The 18
 macros are clocked ahead of the registers by a tree of their own, so that
 their input hold is met without delay cells. The registers' spread was

@@ -272,6 +272,31 @@ passed, and the record check compared the figures with
 The release bars did not widen the DRC sample, which stayed at 160 of the
 800 windows.
 
+Further DRC draws
+=================
+
+After the release run, six more draws of the DRC windows ran on run-19's
+GDS in the same checkout, ``signoff run signoff/natrolite_hpe.toml --only
+drc --seed N`` for seeds 2 to 7, each with its own output folder. Each drew
+160 of the 800 windows, and each passed with no marker outside the rules
+that stock blocks break too:
+
+.. code-block:: text
+
+   seed  result                          time   stock markers not judged
+   2     PASS  drc  3 of 3 items passed  595 s  61,904
+   3     PASS  drc  3 of 3 items passed  547 s  63,093
+   4     PASS  drc  3 of 3 items passed  594 s  63,495
+   5     PASS  drc  3 of 3 items passed  686 s  62,686
+   6     PASS  drc  3 of 3 items passed  703 s  61,735
+   7     PASS  drc  3 of 3 items passed  607 s  62,460
+
+The report does not name the windows it drew, and the windows could not be
+placed reliably from their clips, so the number of distinct windows that the
+seven draws covered is not known. If the draws are independent, about 79% of
+the die would be covered, but that figure was not checked. Revision B's GDS
+had no further draws.
+
 What failed or went unchecked
 =============================
 
@@ -279,8 +304,9 @@ What failed or went unchecked
   revisions, against the goal of 4.0, which no design with registered ports
   can meet (Natrolite-HPE Specification, section 2.4). It is the one open
   item of both whole runs and fails both release runs.
-- The DRC deck ran on 160 of the die's 800 windows in each run. The other
-  windows were not checked.
+- The DRC deck ran on 160 of the die's 800 windows in each run. Six more
+  draws on revision A passed, but how many distinct windows the seven
+  draws covered is not known, and revision B had one draw only.
 - The macros have typical-only Liberty, so every figure through them,
   power and drop included, is an estimate.
 - The timing models are optimistic by up to 57 ps against flat timing

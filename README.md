@@ -132,8 +132,10 @@ Open:
   revisions (`signoff/pending`). No design with registered ports can meet
   it, and the locked goal's comment calls the run a constant 1,023-cycle
   round trip, though each lookup's second read takes 1,024 cycles there.
-- The DRC deck samples 160 of the die's 800 windows in each run, and the
-  others are unchecked.
+- The DRC deck samples 160 of the die's 800 windows in each run. Six more
+  draws on revision A (`--seed` 2 to 7) passed after the release run, but
+  the number of distinct windows covered is not known, and the rest are
+  unchecked.
 - The timing models are optimistic against flat timing, by up to 19 ps of
   setup and 57 ps of hold at the inputs (`make views-compare`, record of
   the release run), because `write_timing_model` leaves out the OCV
