@@ -124,7 +124,6 @@ REVB_CONFIG      = signoff/natrolite_hpe_revb.toml
 REVB_SIGNOFF_OUT = build/signoff/natrolite_hpe_revb
 REVC_CONFIG      = signoff/natrolite_hpe_revc.toml
 REVC_SIGNOFF_OUT = build/signoff/natrolite_hpe_revc
-SIGNOFF_THREADS  = 5
 PROJECT_CHECKS   = check-floorplan check-scan check-scan-shift check-xprop check-layout check-clocks \
                    check-floorplan-fault check-scan-fault check-scan-shift-fault check-xprop-fault \
                    check-layout-fault check-clocks-fault
@@ -132,21 +131,45 @@ REVB_CHECKS      = check-revb check-revb-clocks check-revb-fault
 REVC_ROUND_CHECKS = $(addprefix revc-round-checks,$(REVC_ROUNDS))
 
 # A routed ECO round can take 42 GB of the machine's 47, so the rounds of
-# revisions B and C run first and alone. The three sign-off runs then go on
-# side by side with the threads split, and the views and the project's own
-# checks follow them.
+# revisions B and C run first and alone. A whole sign-off run holds about
+# 11 GB in the command itself, and two side by side on 5 threads each
+# reached 36 GB with their simulator builds: three side by side ran out of
+# memory at commit 4637135, and the kernel killed revision A's. The runs
+# therefore go in waves, and a wave starts only when the machine has
+# SIGNOFF_RUN_GB of available memory for each of its runs.
+#
+# Each run's thread count is pinned, since the rtl check of the sign-off
+# command followed it: on 5 threads, revision B's and C's runs each left a
+# register undecided, read the RTL a second time optimised, and failed on
+# start-state differences at the request ports, while the same netlists
+# passed on 7 threads (revisions A and B, release 1.0) and on 10 (revision
+# C, run-24). The counts are those of the passing runs.
+SIGNOFF_RUN_GB = 18
+SIGNOFF_WAVES  = $(REVC_CONFIG):$(REVC_SIGNOFF_OUT):10 \
+                 $(CONFIG):$(SIGNOFF_OUT):7+$(REVB_CONFIG):$(REVB_SIGNOFF_OUT):7
+
+# signoff_waves(waves, flags): each wave's runs (CONFIG:OUT:THREADS, joined
+# by + within a wave) side by side, one wave after another, with the log of
+# each beside its output folder
+signoff_waves = for wave in $(1); do \
+	  runs=$$(echo $$wave | tr '+' ' '); count=$$(echo $$runs | wc -w); need=$$(( count * $(SIGNOFF_RUN_GB) )); \
+	  while [ $$(awk '/^MemAvailable:/ { print int($$2 / 1048576) }' /proc/meminfo) -lt $$need ]; do sleep 30; done; \
+	  pids=""; \
+	  for run in $$runs; do \
+	    config=$${run%%:*}; rest=$${run\#*:}; out=$${rest%%:*}; threads=$${rest\#*:}; \
+	    echo "sign-off wave: $$config on $$threads threads into $$out"; \
+	    signoff run $$config --out $$out -j $$threads $(2) > $$out.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	done
+
 .PHONY: signoff
 signoff: final
 	@status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) --no-print-directory revb || { echo "signoff: revb failed"; status=1; }; \
 	$(MAKE) --no-print-directory revc || { echo "signoff: revc failed"; status=1; }; \
-	pids=""; \
-	for run in $(CONFIG):$(SIGNOFF_OUT) $(REVB_CONFIG):$(REVB_SIGNOFF_OUT) $(REVC_CONFIG):$(REVC_SIGNOFF_OUT); do \
-	  config=$${run%%:*}; out=$${run#*:}; \
-	  signoff run $$config --out $$out -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $$out.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(call signoff_waves,$(SIGNOFF_WAVES),$(SIGNOFF_FLAGS)); \
 	cat $(SIGNOFF_OUT).log $(REVB_SIGNOFF_OUT).log $(REVC_SIGNOFF_OUT).log; \
 	for check in views views-compare $(REVC_ROUND_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
@@ -159,19 +182,25 @@ signoff: final
 	done; \
 	exit $$status
 
-# The release bars on the databases that the last whole run signed off
+# The sign-off runs alone, on databases already built: SIGNOFF_WAVES picks
+# the runs (CONFIG:OUT:THREADS, joined by + within a wave)
+.PHONY: signoff-runs
+signoff-runs:
+	@status=0; mkdir -p build/signoff; \
+	$(call signoff_waves,$(SIGNOFF_WAVES),$(SIGNOFF_FLAGS)); \
+	exit $$status
+
+# The release bars on the databases that the last whole run signed off, in
+# the same waves as the whole runs
 RELEASE_OUT     = build/signoff/release
-RELEASE_THREADS = 5
+RELEASE_WAVES   = $(REVC_CONFIG):$(RELEASE_OUT)/natrolite_hpe_revc:10 \
+                  $(CONFIG):$(RELEASE_OUT)/natrolite_hpe:7+$(REVB_CONFIG):$(RELEASE_OUT)/natrolite_hpe_revb:7
 
 .PHONY: release
 release:
-	@status=0; pids=""; \
+	@status=0; \
 	mkdir -p $(RELEASE_OUT); \
-	for config in $(CONFIG) $(REVB_CONFIG) $(REVC_CONFIG); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config --release --out $(RELEASE_OUT)/$$name -j $(RELEASE_THREADS) > $(RELEASE_OUT)/$$name.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(call signoff_waves,$(RELEASE_WAVES),--release); \
 	cat $(RELEASE_OUT)/natrolite_hpe.log $(RELEASE_OUT)/natrolite_hpe_revb.log $(RELEASE_OUT)/natrolite_hpe_revc.log; \
 	exit $$status
 

@@ -93,8 +93,9 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | Command | What it does |
 |---|---|
 | `make ci` | the test command of `.ci/run`: lock, design, bench, coverage and mutants through `signoff`, the flow through global placement with its checks, the four-state reset simulation and its fault case, the floorplan check and the early sign-off run |
-| `make signoff` | all three revisions to GDS (the ECO rounds first and alone), `signoff run` whole on each configuration side by side, the hand-off views with their read-back and model comparison, each round of revision C's checks, and the project's checks of each revision with their fault cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same runs |
-| `make release` | `signoff run --release` on the three configurations, on the databases of the last `make signoff` |
+| `make signoff` | all three revisions to GDS (the ECO rounds first and alone), `signoff run` whole on each configuration (revision C alone, then revisions A and B side by side, each wave once the memory is free, on pinned thread counts), the hand-off views with their read-back and model comparison, each round of revision C's checks, and the project's checks of each revision with their fault cases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same runs |
+| `make release` | `signoff run --release` on the three configurations, on the databases of the last `make signoff`, in the same waves |
+| `make signoff-runs` | the whole sign-off runs alone on databases already built; `SIGNOFF_WAVES` picks them (`CONFIG:OUT:THREADS`, joined by `+` within a wave) |
 | `make final` | revision A to the final database, netlist, parasitics and GDS under `build/flow/final/` |
 | `make revb` | revision A, then revision B's ECO rounds (`eco/`), each with fill, extraction and GDS; revision B's views end in `build/flow/revb/final/` |
 | `make revc` | revision A, then revision C's ECO rounds (`eco/revc.mk`: Vt swap, upsizing with every signal net routed again, capture-register swap), each with fill, extraction and GDS; revision C's views end in `build/flow/revc/final/` |
