@@ -20,7 +20,8 @@ limit of the requirement itself, found when the rate at a 1,023-cycle round
 trip was derived, rows DR-14 to DR-16 come from reading the routed
 database of run-15 ahead of revision B, rows DR-17 and DR-18 from
 reading the hand-off views back, and rows DR-19 to DR-22 from the review of
-revision C's plan, the 1.2 GHz grade. Each finding is listed below with its
+revision C's plan, the 1.2 GHz grade; row DR-21 was widened after the
+release run of release 1.1. Each finding is listed below with its
 failing case, its severity, the fix and the test or run that covers it. A row
 reads not yet covered where no run has checked it so far.
 
@@ -230,9 +231,13 @@ reads not yet covered where no run has checked it so far.
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
 | DR-21 | A routed ECO round can take 42  | medium   | make signoff runs the       | make signoff order; run-23's    |
 |       | GB of the machine's 47, and     |          | rounds of revisions B and C | routing of every signal net     |
-|       | runs beside a sign-off run were |          | first and alone, then the   | peaked at 40.8 GB, run alone    |
-|       | killed for memory.              |          | three sign-off runs side by |                                 |
-|       |                                 |          | side on 5 threads each.     |                                 |
+|       | runs beside a sign-off run were |          | first and alone. The        | peaked at 40.8 GB, run alone;   |
+|       | killed for memory. Two whole    |          | sign-off runs follow in     | three runs side by side lost    |
+|       | sign-off runs side by side hold |          | waves, revision C alone,    | revision A's run to the kernel  |
+|       | up to 36 GB, so three side by   |          | then revisions A and B side | in release 1.1's make signoff,  |
+|       | side run out too.               |          | by side, each wave once 18  | and make release ran in waves   |
+|       |                                 |          | GB are free for each run,   | (runs 25 to 27)                 |
+|       |                                 |          | on pinned thread counts.    |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
 | DR-22 | The specification took the      | medium   | The specification, the      | power and ir checks of run-19,  |
 |       | macros at 29 mW, their          |          | integration notes and the   | run-20 and run-22               |

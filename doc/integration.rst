@@ -24,17 +24,17 @@ all three.
 
 The port protocols are given in the Natrolite-HPE Interface document, and the
 design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
-below names the run that made it. Both revisions come from the release run
-of release 1.0, one ``make signoff`` from a clean checkout of commit eaf1187.
-Revision A is run-19, and revision B is run-20, its timing ECO rounds on
-run-19's routed database. Run-19's layout, netlist and extraction are
-identical to those of run-17. Neither revision is signed off. In both
-whole sign-off runs the only item that did not pass is the goal of the
-lookup rate at a 1,023-cycle round trip (4.016 cycles a lookup against 4.0),
-and the release runs of both revisions failed on that item alone. Revision C
-is run-24, the sign-off run of its ECO rounds (run-23) on the same database,
-and is not part of a release yet. Its only open item is the same goal, so it
-is not signed off either.
+below names the run that made it. All three revisions come from the release
+run of release 1.1 (commit 58e3aba), one ``make signoff`` from a clean
+checkout of commit 4637135 followed by ``make release``. Revision A is
+run-25, and revisions B and C are run-26 and run-27, their timing ECO rounds
+on run-25's routed database. Run-25's layout, netlist and extraction are
+identical to those of run-17 and run-19, run-26's to run-20's, and run-27's
+to run-23's, so the figures below that name runs 19, 20, 23 and 24 hold for
+release 1.1 unchanged. No revision is signed off. The release runs of all
+three revisions failed on one item alone, the goal of the lookup rate at a
+1,023-cycle round trip (4.016 cycles a lookup against 4.0), and passed every
+other check.
 
 The main physical figures of the block are listed below.
 
@@ -567,8 +567,8 @@ it is an estimate, as are the power and the drop (section 3.3).
 
 ``make views`` writes the views of each revision into ``build/views/reva``,
 ``build/views/revb`` and ``build/views/revc``, from revision A's final database
-(run-19) and from the last ECO rounds of revisions B (run-20) and C (run-21,
-not yet written again for run-23). The files of each revision are listed
+(run-25) and from the last ECO rounds of revisions B (run-26) and C
+(run-27), as the release run of release 1.1 wrote them. The files of each revision are listed
 below.
 
 +------------------------------+-----------------+------------------------------------------------+
@@ -634,7 +634,8 @@ drivers of nets without a load may be left unannotated (212, the unused bits
 of the bucket gather). Each SDC is read onto the netlist with every object
 matched, and KLayout must find the top cell and the 18 macros in the GDS.
 The stage fails on a truncated abstract and on a constraint naming a missing
-port. In the release run every view of both revisions read back.
+port. In the release run of release 1.1 every view of all three revisions
+read back, and both fault cases failed the read-back.
 
 10.4  Timing models against flat timing
 ---------------------------------------
@@ -645,10 +646,10 @@ flat timing of the final database. The port budgets are moved from the
 reference register to the clock pin by that register's flat arrival after
 the pin (392.3 ps early and 445.9 ps late for ``clk`` at SS, 84.9 and
 97.6 ps for ``pclk``). The worst slack of each interface in
-revision A (run-19) is listed below, in ps. Revision B (run-20) gives the
-same differences to within 0.1 ps. Revision C (run-21's views) gives
-differences within 0.8 ps of these, at its own slack (response inputs: +5.2
-ps flat and +20.3 ps in the model, for setup).
+revision A (run-19, and again run-25) is listed below, in ps. Revision B
+(run-26) gives the same differences to within 0.1 ps. Revision C (run-27)
+gives differences within 0.9 ps of these, at its own slack (response
+inputs: +1.0 ps flat and +16.7 ps in the model, for setup).
 
 =========  =======  ======  =======  =======  ==========
 Interface  Side     Check   Flat     Model    Difference

@@ -51,6 +51,11 @@ run-21  e0a72ec     ECO        -16.3         -0.022        +4.6    n/a       n/a
 run-22  e0a72ec     sign-off   -16.3         -0.022        +4.6    0         0      10,989.4 (79,157 cells)
 run-23  (note 9)    ECO        0.0           0.0           +1.3    n/a       0      10,989.6 (79,157 cells)
 run-24  (note 9)    sign-off   +0.0          0.0           +5.0    0         0      10,989.6 (79,157 cells)
+run-25  (note 10)   global     +30.3         0.0           +10.0   0         n/a    10,989.4 (79,157 cells)
+run-25  (note 10)   sign-off   +33.6         0.0           +4.5    0         0      10,989.4 (79,157 cells)
+run-26  (note 10)   sign-off   +10.2         0.0           +4.5    0         0      10,989.4 (79,157 cells)
+run-27  (note 10)   ECO        0.0           0.0           +1.3    n/a       0      10,989.6 (79,157 cells)
+run-27  (note 10)   sign-off   +0.0          0.0           +5.0    0         0      10,989.6 (79,157 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -106,3 +111,12 @@ commit 34a6e68 with the routing change that the next commit holds, and
 run-24 is its sign-off run. The router's pass left no marker. Run-23's
 figures are the flow's own timing of its last round, and run-24's
 sign-off's.
+
+Note 10: runs 25 to 27 are the release run of release 1.1 (record "Runs 25
+to 27: release 1.1 from a clean checkout"). ``make signoff`` built every
+stage from a clean checkout of commit 4637135, and ``make release`` ran in
+the same checkout at commit 58e3aba, which changes only how the sign-off
+runs are scheduled. Run-25 is revision A and repeats run-19, run-26 is
+revision B and repeats run-20, and run-27 is revision C and repeats run-23
+and run-24. Run-25's sign-off figures are those of its release run, since
+its whole run in ``make signoff`` was killed for memory.

@@ -357,3 +357,14 @@ The layout of run-23 after its last round, with the supply nets hidden:
 ``REVC_LEVERS`` is now swap, size and capture, so ``make revc`` builds
 run-23. Setup at SS is met by 0.006 ps, so the margin is nil, and hold at SS
 fell to +1.7 ps with the rerouted wires.
+
+8. Release 1.1
+==============
+
+The release run of release 1.1 built the three rounds again from a clean
+checkout (run-27), with the same databases as run-23 line for line, and ran
+``make revc-round-checksN`` on each round: each was proved equivalent and
+frozen, and its own timing is given in the record "Runs 25 to 27: release
+1.1 from a clean checkout". Revision C's views were written again there on
+run-27's database. Its release run passed every check but the goal of the
+rate at a 1,023-cycle round trip.

@@ -27,25 +27,25 @@ grade, made the same way on the same database (`eco/revc.mk`,
 `signoff/natrolite_hpe_revc.toml`). It meets its clock, and like revisions A
 and B it is open only on the rate at a 1,023-cycle round trip (below).
 
-Release 1.0 is commit eaf1187 (tag `release-1.0`). Its release run, one
-`make signoff` from a clean checkout followed by `make release`, built both
-revisions to GDS and wrote their hand-off views (runs 19 and 20, record
-"Runs 19 and 20: release 1.0 from a clean checkout"). The commits after it
-add the release run's records and documents and mend the file names of the
-views stage's logs. They change no RTL, constraint or flow setting.
+Release 1.1 is commit 58e3aba (tag `release-1.1`), with all three
+revisions. Its release run (runs 25 to 27, record "Runs 25 to 27: release
+1.1 from a clean checkout") built every stage with `make signoff` from a
+clean checkout of commit 4637135, then ran `make release` in the same
+checkout at commit 58e3aba, which changes only how the sign-off runs are
+scheduled (below). Release 1.0 is commit eaf1187 (tag `release-1.0`), with
+revisions A and B (runs 19 and 20). Revisions A and B are the same in both
+releases, line for line.
 
-Neither revision is signed off. The block is signed off when a whole
-`signoff` run gives SIGNOFF PASS and the project's checks pass. In the
-release run, revision A's whole run (run-19) ended SIGNOFF OPEN with 27
-checks passed, and revision B's (run-20) ended SIGNOFF OPEN with 28 passed.
-The one open item of each is the lookup rate at a 1,023-cycle round trip,
-4.016 cycles a lookup against 4.0, which no design with registered request
-and response ports reaches (the specification's section 2.4 derives this),
-so it stays listed in `signoff/pending`. `signoff run --release` then failed
-on that item alone in both configurations (SIGNOFF FAIL, 28 checks passed
-in revision A and 29 in revision B). The project's
-checks of both revisions passed, and each of their fault cases failed as it
-must. The RTL is frozen at commit 0e27259, and the outline is fixed (core
+No revision is signed off. The block is signed off when a whole `signoff`
+run gives SIGNOFF PASS and the project's checks pass. In release 1.1,
+`signoff run --release` failed in all three configurations on one item
+alone, the lookup rate at a 1,023-cycle round trip, 4.016 cycles a lookup
+against 4.0, which no design with registered request and response ports
+reaches (the specification's section 2.4 derives this), so it stays listed
+in `signoff/pending`. Every other check passed: SIGNOFF FAIL with 28 checks passed in revision
+A (run-25) and 29 in revisions B and C (runs 26 and 27). The
+project's checks of all three revisions passed, and each of their fault
+cases failed as it must. The RTL is frozen at commit 0e27259, and the outline is fixed (core
 241.92 by 314.28 um). The specification is `doc/specification.rst`, the
 port-level reference is `doc/interface.rst`, the integration notes with the
 hand-off views are `doc/integration.rst`, and the review findings are in
@@ -75,10 +75,11 @@ corners, from sign-off's own runs.
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged | unchanged |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes |
 
-Revision A's figures are from run-19 and revision B's from run-20, both
-from the release run at commit eaf1187. Revision C's are from run-24, the
-sign-off run of its ECO rounds (run-23), which is not part of a release yet. Run-19 repeats run-17 exactly: its
-final layout, netlist and extraction are the same.
+The figures are from the release run of release 1.1: revision A's from
+run-25, revision B's from run-26 and revision C's from run-27. They equal
+those of runs 19, 20 and 24, since run-25 repeats run-19 (and run-17), run-26
+repeats run-20 and run-27 repeats run-23 line for line in their final
+layouts, netlists and extractions.
 
 ## Tools
 
@@ -116,23 +117,29 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 `build/` may be a link to a cache folder. Stages rebuild when the content of
 their inputs changes. A whole rebuild of revision A to GDS takes about 95 minutes on 8
 threads, revision B's rounds about 13 minutes and revision C's about 85,
-and detailed routing needs about 41 GB of memory. The whole `make signoff`
-took about 3 h 25 min in the release run of release 1.0 (two revisions), and
-`make release` 53 minutes. Revision C's sign-off run alone took about 46
-minutes on 10 threads.
+and detailed routing needs about 41 GB of memory. In the release run of
+release 1.1, the stages up to revision C's last round took 3 h 6 min, two
+whole sign-off runs side by side on 5 threads 66 minutes, and the views and
+project checks 85 minutes. Revision C's release run alone on 10 threads
+took 54 minutes, and revisions A's and B's side by side on 7 threads
+61 minutes. Two whole runs side by side held up to 36 GB; three ran out of
+memory, so `make signoff` and `make release` run them in waves.
 
 ## Status
 
-Release 1.0 (commit eaf1187), for each revision, and revision C's first
-sign-off run:
+Release 1.1 (commit 58e3aba), for each revision:
 
-| | Revision A (run-19) | Revision B (run-20) | Revision C (run-24) |
+| | Revision A (run-25) | Revision B (run-26) | Revision C (run-27) |
 |---|---|---|---|
-| `signoff run`, whole | SIGNOFF OPEN, 27 passed, open: goals (rate at a 1,023-cycle round trip) | SIGNOFF OPEN, 28 passed, open: the same goal | SIGNOFF FAIL, 25 passed, open: goals (the same goal); size, equiv and gatesim could not run, since the second checkout lacked the synthesized netlist, and were run on their own (record, section 7) |
-| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) | not run |
-| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | all pass; every fault case fails as it must |
-| Hand-off views | written and read back; truncated LEF and missing-port SDC fail the read-back | written and read back | written, read back and compared |
+| `signoff run`, whole, in `make signoff` | killed for memory after 8 checks had passed, no verdict | SIGNOFF FAIL, 27 passed, failed: rtl on 5 threads (below), open: goals (rate at a 1,023-cycle round trip) | SIGNOFF FAIL, 27 passed, failed: rtl on 5 threads, open: the same goal |
+| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) |
+| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | all pass, each round of revision C too; every fault case fails as it must |
+| Hand-off views | written, read back and compared | written, read back and compared | written, read back and compared |
 | Signed off | no | no | no |
+
+Release 1.0 (commit eaf1187) gave the same verdicts for revisions A and B:
+whole runs SIGNOFF OPEN on the same goal (27 and 28 passed) and release
+runs SIGNOFF FAIL on it alone (28 and 29 passed).
 
 Closed in all three revisions: setup and hold at every corner in both modes,
 the register skew and the macros' lead, the static drop, the routing, DRC in
@@ -141,9 +148,19 @@ coverage and mutants, and the project's own checks.
 
 Open:
 
-- Revision C's hand-off views were written for run-21's database, and not
-  yet for run-23's, and its rounds 2 and 3 of run-23 were not run through
-  `make revc-round-checksN`.
+- tool: the sign-off command's rtl check followed its thread count. On 5
+  threads, revisions B's and C's whole runs in release 1.1's `make signoff`
+  left one register more undecided, read the RTL a second time optimised,
+  and failed on start-state differences at the request address in cycle
+  0. The same netlists passed on 7 threads (revisions A and B, release
+  runs 25 and 26 and release 1.0) and on 10 (revision C, runs 24 and 27).
+  The Makefile pins the passing counts; the command is not changed, and a
+  run on another thread count may fail the check again with the design
+  unchanged.
+- Revision A has no whole sign-off run in release 1.1, since the kernel
+  killed it for memory; its release run ran every check.
+- Revision C meets setup at SS by 0.006 ps, so it has no margin, and its
+  hold at SS is +1.7 ps.
 - The lookup rate at a 1,023-cycle round trip, 4.016 against 4.0, in all three
   revisions (`signoff/pending`). No design with registered ports can meet
   it, and the locked goal's comment calls the run a constant 1,023-cycle
