@@ -191,6 +191,5 @@ Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revisions B's and C's touched cells,
 grid, macros and keep-out against revision A), `make signoff` runs them after
-the command. `.ci/run` took about 19 minutes on 4 threads from a clean
-checkout of commit e0a72ec, with an empty HOME, beside revision C's sign-off
-run.
+the command. `.ci/run` took about 14 minutes on 12 threads from a clean
+checkout of commit 6602742, with an empty HOME, and passed.
