@@ -22,6 +22,12 @@ module hpe_context #(
   input  logic [7:0]   attach_context,
   input  logic         attach_overflow,
 
+  // Request port, for the reads that it accepts
+  input  logic         req_valid,
+  input  logic         req_ready,
+  input  logic [7:0]   req_context,
+  input  logic         req_candidate,
+
   // Queue space for an early release
   input  logic         result_space,
   input  logic         overflow_space,
@@ -102,17 +108,49 @@ module hpe_context #(
   // Context flags
   // ===========================================================================
 
+  // expect0/expect1: the candidate's bucket is still to come, from the attach
+  // until its beat 0. outstanding0/outstanding1: the candidate's read has been
+  // accepted on req_ and its beat 0 has not arrived (Natrolite-HPE Interface,
+  // section 9). A beat 0 is taken only for an outstanding read, and the join
+  // waits for the other bucket while that one is expected, since a bucket can
+  // return before the pair's second request is accepted. Each test reads one
+  // array at R0.
   logic [255:0] expect0;
   logic [255:0] expect1;
+  logic [255:0] outstanding0;
+  logic [255:0] outstanding1;
   logic [255:0] overflow;
 
   logic entry_expect0;
   logic entry_expect1;
+  logic entry_outstanding0;
+  logic entry_outstanding1;
   logic entry_overflow;
 
-  assign entry_expect0  = expect0[r0_context];
-  assign entry_expect1  = expect1[r0_context];
-  assign entry_overflow = overflow[r0_context];
+  assign entry_expect0      = expect0[r0_context];
+  assign entry_expect1      = expect1[r0_context];
+  assign entry_outstanding0 = outstanding0[r0_context];
+  assign entry_outstanding1 = outstanding1[r0_context];
+  assign entry_overflow     = overflow[r0_context];
+
+  // The request port's transfer, registered: req_ready is a late input and
+  // drives only these flops. A read accepted at an edge is outstanding from
+  // the next, which is the earliest edge at which its beat 0 can be sampled.
+  logic       accepted_valid;
+  logic [7:0] accepted_context;
+  logic       accepted_candidate;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      accepted_valid <= 1'b0;
+    else
+      accepted_valid <= req_valid && req_ready;
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_context   <= req_context;
+    accepted_candidate <= req_candidate;
+  end
 
   // ===========================================================================
   // Test at R0
@@ -134,7 +172,7 @@ module hpe_context #(
 
   assign beat0          = r0_valid && !draining && !r0_last;
   assign beat1          = r0_valid && !draining && r0_last;
-  assign expected       = r0_candidate ? entry_expect1 : entry_expect0;
+  assign expected       = r0_candidate ? entry_outstanding1 : entry_outstanding0;
   assign other_expected = r0_candidate ? entry_expect0 : entry_expect1;
   assign store          = beat0 && expected && !entry_overflow && other_expected;
   assign join_start     = beat0 && expected && (entry_overflow || !other_expected);
@@ -162,24 +200,39 @@ module hpe_context #(
   // Update at the end of R0
   // ===========================================================================
 
-  // The issue unit attaches only free or parked contexts, which never expect a
-  // beat, so an attach and an R0 update never meet on one context.
+  // The issue unit attaches only free or parked contexts, whose reads have
+  // all been accepted and answered, so an attach meets neither an R0 update
+  // nor an acceptance on one context. An attach clears the outstanding flags
+  // all the same, so that no earlier read's flag outlives it.
   always_ff @(posedge clk) begin
     if (reset) begin
-      expect0  <= '0;
-      expect1  <= '0;
-      overflow <= '0;
+      expect0      <= '0;
+      expect1      <= '0;
+      outstanding0 <= '0;
+      outstanding1 <= '0;
+      overflow     <= '0;
     end else begin
       if (beat0 && expected) begin
-        if (r0_candidate)
-          expect1[r0_context] <= 1'b0;
+        if (r0_candidate) begin
+          expect1[r0_context]      <= 1'b0;
+          outstanding1[r0_context] <= 1'b0;
+        end else begin
+          expect0[r0_context]      <= 1'b0;
+          outstanding0[r0_context] <= 1'b0;
+        end
+      end
+      if (accepted_valid) begin
+        if (accepted_candidate)
+          outstanding1[accepted_context] <= 1'b1;
         else
-          expect0[r0_context] <= 1'b0;
+          outstanding0[accepted_context] <= 1'b1;
       end
       if (attach_valid) begin
-        expect0[attach_context]  <= 1'b1;
-        expect1[attach_context]  <= !attach_overflow;
-        overflow[attach_context] <= attach_overflow;
+        expect0[attach_context]      <= 1'b1;
+        expect1[attach_context]      <= !attach_overflow;
+        outstanding0[attach_context] <= 1'b0;
+        outstanding1[attach_context] <= 1'b0;
+        overflow[attach_context]     <= attach_overflow;
       end
     end
   end
