@@ -331,7 +331,9 @@ either can be asserted alone.
 -----------------------------
 
 The behaviour at the ports is listed below. No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. The edges of the last transfer after a pin
+falls and of the drain window are given in the Natrolite-HPE Interface,
+section 7.
 
 +--------------------+--------------------------------------------------------------------------+
 | Condition          | Ports                                                                    |
@@ -388,9 +390,9 @@ beats of section 7.2.
 +----------------------+----------------------------------------------------------------------+
 | Flow control         | None on ``rsp_``, which the block never refuses.                     |
 +----------------------+----------------------------------------------------------------------+
-| Core reset           | While ``rst_n`` is asserted the engine discards this block's         |
-|                      | outstanding reads, or else it answers each read within 2,000 cycles  |
-|                      | of accepting it.                                                     |
+| Core reset           | For each of this block's reads that is outstanding while ``rst_n``   |
+|                      | is asserted, the engine chooses whether to discard it or to answer   |
+|                      | it within 2,000 cycles of accepting it.                              |
 +----------------------+----------------------------------------------------------------------+
 
 The last rule protects the drain window. A read accepted at cycle a is then
@@ -406,6 +408,8 @@ lookup in run-19 and run-20, which is the open item of section 1.
 7.2  Stray beats
 ----------------
 
+A read is outstanding from its acceptance on ``req_`` until its beat 0, and a
+bucket for a read that is presented on ``req_`` but not yet accepted is a stray.
 A beat that no outstanding read expects is handled as listed below.
 
 +--------------------------------------------+------------------------------------------------+

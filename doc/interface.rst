@@ -33,6 +33,8 @@ both valid and ready are high. The engine's outputs ``result_valid`` and
 ``req_valid`` stay high, and their payloads stable, until the transfer. The
 only exception is a core reset, which lowers both at once. ``lookup_ready`` can
 change at any edge and does not depend on ``lookup_valid`` in the same cycle.
+The queue engine may lower ``lookup_valid``, or change the lookup, before the
+transfer.
 
 ========
 2  Ports
@@ -43,14 +45,14 @@ change at any edge and does not depend on ``lookup_valid`` in the same cycle.
 
 The clocks and resets are listed below.
 
-===========  ===  =====  =======================================================================
+===========  ===  =====  ==================================================================================================
 Port         Dir  Width  Description
-===========  ===  =====  =======================================================================
+===========  ===  =====  ==================================================================================================
 ``clk``      in   1      core clock, 925.9 ps
 ``rst_n``    in   1      core reset, active low, asynchronous at the pin and synchronized inside
-``pclk``     in   1      APB clock, 10 ns, asynchronous to ``clk``
+``pclk``     in   1      APB clock, 10 ns, asynchronous to ``clk``. It may stop between APB accesses while no reset is asserted.
 ``presetn``  in   1      APB reset, active low, synchronized inside
-===========  ===  =====  =======================================================================
+===========  ===  =====  ==================================================================================================
 
 2.2  Lookup and result
 ----------------------
@@ -271,7 +273,10 @@ With the result port free and ``result_ready`` high, ``result_valid`` is high
 at the sixth rising edge after the edge that samples the second bucket's beat 0
 on ``rsp_``, at the latest. With ``SLOT_COMPARATORS`` = 4 this is the seventh
 edge. The bound holds for a lookup that needs no overflow read and has no
-result ahead of it.
+result ahead of it. No result is ahead of it when ``result_ready`` is high from
+that edge on, every lookup whose last bucket arrived earlier and every earlier
+lookup to a disabled table has had its result transferred, and no other result
+is transferred before its own.
 
 Without overflow reads the engine sustains one lookup per four cycles, the four
 response beats of a lookup, while the 256 contexts last. The round trip up to
@@ -309,15 +314,24 @@ reset is listed below.
 | Condition     | Ports                                                                            |
 +===============+==================================================================================+
 | ``rst_n``     | ``lookup_ready``, ``result_valid`` and ``req_valid`` are 0 one edge before the   |
-| asserted      | rest of the ``clk`` domain enters reset. Beats on ``rsp_`` are ignored and not   |
-|               | counted. An APB access completes with ``apb_pslverr`` = 1 and has no effect.     |
+| asserted      | rest of the ``clk`` domain enters reset. A transfer can still take place at the  |
+|               | third edge after the pin falls, or the fourth when the first capture misses,     |
+|               | and none later. Beats on ``rsp_`` are ignored and not counted. An APB access     |
+|               | completes with ``apb_pslverr`` = 1 and has no effect.                            |
 +---------------+----------------------------------------------------------------------------------+
 | ``rst_n``     | Descriptors and counters are 0, so all tables are disabled. ``lookup_ready``     |
 | released      | stays 0 for ``DRAIN_CYCLES`` cycles, and every beat in this drain window is      |
-|               | dropped and counted in ``DRAIN_BEATS``. APB works normally.                      |
+|               | dropped and counted in ``DRAIN_BEATS``. The window holds the beats sampled at    |
+|               | the 4th to the (``DRAIN_CYCLES`` + 2)th edge after the pin rises, one edge later |
+|               | when the synchronizer's first capture misses. ``lookup_ready`` is first high at  |
+|               | the (``DRAIN_CYCLES`` + 6)th edge, and a beat between the two is a stray beat.   |
+|               | APB works normally.                                                              |
 +---------------+----------------------------------------------------------------------------------+
-| ``presetn``   | ``apb_pready`` is 0. The ``clk`` ports continue. A crossing already seen by the  |
-| asserted      | ``clk`` side is completed there but not reported.                                |
+| ``presetn``   | ``apb_pready`` is 0. A transfer can still take place at the third ``pclk`` edge  |
+| asserted      | after the pin falls, or the fourth when the first capture misses, and none       |
+|               | later. An access in flight when the pin falls may take effect or not. The        |
+|               | ``clk`` ports continue. A crossing already seen by the ``clk`` side is completed |
+|               | there but not reported.                                                          |
 +---------------+----------------------------------------------------------------------------------+
 | ``presetn``   | The next access waits until the crossing handshake is idle.                      |
 | released      |                                                                                  |
@@ -439,14 +453,15 @@ address or resource is listed below.
 +------------------------------------+-------------------------------------------------------------+
 | APB descriptor write against       | A lookup uses the values that hold when it passes L0, and   |
 | lookups of that table              | an overflow read those that hold when its address is        |
-|                                    | formed. The order against the write is free.                |
+|                                    | formed. The order against the write is free. An overflow    |
+|                                    | read is sent even if the table has been disabled since L0.  |
 +------------------------------------+-------------------------------------------------------------+
 | counter read while the counter     | The value is the count at some cycle during the access, and |
 | counts                             | no increment is lost.                                       |
 +------------------------------------+-------------------------------------------------------------+
 | beat 0 for an idle context or for  | Dropped with its beat 1, both counted in ``STRAY_BEATS``.   |
-| a candidate without an outstanding |                                                             |
-| read                               |                                                             |
+| a candidate without an outstanding | A read is outstanding from its acceptance on ``req_`` until |
+| read                               | its beat 0.                                                 |
 +------------------------------------+-------------------------------------------------------------+
 | beat 1 that does not follow an     | Dropped and counted in ``STRAY_BEATS``.                     |
 | accepted beat 0 of the same        |                                                             |
@@ -513,9 +528,9 @@ depths in the RTL and the reason that each cannot overflow.
 ----------------------
 
 Besides the rules of section 6, the transport engine must meet one condition
-across a core reset. While ``rst_n`` is asserted it discards this engine's
-outstanding reads, or it answers each read within 2,000 cycles of accepting
-it. A response to a read from before the reset could otherwise join a lookup
+across a core reset, for each of this engine's reads that is outstanding while
+``rst_n`` is asserted. It chooses for each read whether to discard it or to
+answer it within 2,000 cycles of accepting it. A response to a read from before the reset could otherwise join a lookup
 attached after the drain window.
 
 10.2  Reset lengths
@@ -536,7 +551,8 @@ a crossing before the ``clk`` side leaves reset.
 10.3  Scan
 ----------
 
-In functional use ``scan_en`` and ``scan_mode`` are 0. There are 16 chains in
+In functional use ``scan_en`` and ``scan_mode`` are 0. ``scan_in`` is ignored
+while ``scan_en`` is 0. There are 16 chains in
 ``clk`` (``scan_in[15:0]``, ``scan_out[15:0]``) and one in ``pclk``
 (``scan_in[16]``, ``scan_out[16]``). Both clocks run at 10 ns in shift. The RTL
 ties ``scan_out`` to 0, and the chains are stitched in the flow.

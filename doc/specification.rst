@@ -203,7 +203,9 @@ are given in the interface document.
 
 A lookup to a disabled table sends no read and returns a miss with status
 ``DISABLED``. A beat for an idle context, or for a candidate that has no
-outstanding read on its context, is dropped and counted in ``STRAY_BEATS``.
+outstanding read on its context, is dropped and counted in ``STRAY_BEATS``. A
+read is outstanding from its acceptance on ``req_`` until its beat 0
+(Natrolite-HPE Interface, section 9).
 
 ================================
 3  Bucket format and match rules
@@ -583,8 +585,9 @@ two edges that capture needs.
 ------------------------------------------------------
 
 A response to a read sent before a core reset must not join a lookup accepted
-after it. The transport engine must therefore discard this engine's outstanding
-reads while ``rst_n`` is asserted, or answer each read within 2,000 cycles of
+after it. The transport engine must therefore meet a condition for each of this
+engine's reads that is outstanding while ``rst_n`` is asserted. It chooses for
+each read whether to discard it or to answer it within 2,000 cycles of
 accepting it. After ``rst_n`` is released ``lookup_ready`` stays low for
 ``DRAIN_CYCLES`` cycles, and the beats in that window are dropped and counted
 in ``DRAIN_BEATS``. APB works normally in the window, so the tables can be
