@@ -34,6 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=rt1023",
+      "+test=rt1019,rt1020,rt1020e,rt1021e",
       "+test=join",
       "+test=overflow",
       "+test=stall",

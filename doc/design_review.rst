@@ -150,18 +150,26 @@ reads not yet covered where no run has checked it so far.
 |       | owner's tag, or parking writes  |          |                             |                                 |
 |       | pile up.                        |          |                             |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
-| DR-13 | The requirement asks one lookup | medium   | None, and the RTL is        | ``test=rt1023`` (``FIGURE       |
-|       | per four cycles for every round |          | unchanged. With registered  | rt1023_cycles_per_lookup        |
-|       | trip under 1,024 cycles. At a   |          | request and response ports  | 4.016``, round trips of 1,023   |
-|       | round trip of 1,023 cycles a    |          | a context lives at least    | and 1,024 cycles), listed as an |
-|       | context lives 1,027 cycles from |          | the round trip plus 3       | open item of sign-off           |
-|       | attach to attach, one lookup    |          | cycles, one lookup per      |                                 |
-|       | per 4.012 cycles.               |          | 4.008 cycles at 1,023, so   |                                 |
-|       |                                 |          | no release and attach       |                                 |
-|       |                                 |          | timing reaches one per four |                                 |
-|       |                                 |          | above a round trip of 1,021 |                                 |
-|       |                                 |          | cycles. The derivation is   |                                 |
-|       |                                 |          | in the Natrolite-HPE        |                                 |
+| DR-13 | The requirement asks one lookup | medium   | None, and the release and   | ``test=rt1023`` (``FIGURE       |
+|       | per four cycles for every round |          | attach timing is unchanged. | rt1023_cycles_per_lookup        |
+|       | trip under 1,024 cycles. At a   |          | With registered request and | 4.016``, round trips of 1,023   |
+|       | round trip of 1,023 cycles a    |          | response ports a context    | and 1,024 cycles) and           |
+|       | context lives 1,027 cycles from |          | lives at least the round    | ``test=rt1019,rt1020,rt1020e,   |
+|       | attach to attach, one lookup    |          | trip plus 3 cycles, one     | rt1021e`` (4.000, 4.004, 4.000  |
+|       | per 4.012 cycles.               |          | lookup per 4.008 cycles at  | and 4.004), each listed as an   |
+|       |                                 |          | 1,023, so no release and    | open item of sign-off where it  |
+|       |                                 |          | attach timing reaches one   | is above 4.0                    |
+|       |                                 |          | per four above a round trip |                                 |
+|       |                                 |          | of 1,021 cycles. This       |                                 |
+|       |                                 |          | design's context lives one  |                                 |
+|       |                                 |          | cycle longer, so it misses  |                                 |
+|       |                                 |          | at 1,020 cycles with every  |                                 |
+|       |                                 |          | read waiting and at 1,021   |                                 |
+|       |                                 |          | with the first read early,  |                                 |
+|       |                                 |          | where a release and attach  |                                 |
+|       |                                 |          | in one cycle would meet the |                                 |
+|       |                                 |          | rate. The derivation is in  |                                 |
+|       |                                 |          | the Natrolite-HPE           |                                 |
 |       |                                 |          | Specification, section 2.4. |                                 |
 +-------+---------------------------------+----------+-----------------------------+---------------------------------+
 | DR-14 | Revision B raises the clock by  | medium   | The M8 straps run at half   | Sign-off ir check of run-17 and |

@@ -156,14 +156,38 @@ lookups per 1,028 cycles.
 
 No design with registered ports reaches one lookup per four cycles at round
 trips of 1,022 and 1,023 cycles, so the requirement can be met only up to
-1,021 cycles. A release and attach in one cycle would bring this design to the
-shortest life, one lookup per 4.008 cycles at 1,023 cycles and 4.012 in
-``test=rt1023``. No change to the release and attach timing can reach 4.000
-there, and the RTL is kept as it is. This design sustains one lookup per four
-cycles up to a round trip of 1,020 cycles (1,019 when every read waits at
-least T), which covers the sustained workload of ``test=workload`` with round
-trips of 8 to 1,000 cycles. The rate at 1,023 cycles is an open item of
-sign-off (Natrolite-HPE Design Review, DR-13).
+1,021 cycles. This design sustains one lookup per four cycles up to a round
+trip of 1,020 cycles when the first read of a lookup is answered one cycle
+early, and up to 1,019 when every read waits at least T. At 1,020 cycles with
+every read waiting and at 1,021 with the first read early it takes 4.004
+cycles a lookup, and at 1,023 cycles 4.016. The rates measured at each of
+these round trips are listed below.
+
++---------------------+--------------------------+------------------------+----------------+
+| Round trip T        | Reads                    | Bench run              | Cycles per     |
+| (cycles)            |                          |                        | lookup         |
++=====================+==========================+========================+================+
+| 1,019               | every read waits T       | ``test=rt1019``        | 4.000          |
++---------------------+--------------------------+------------------------+----------------+
+| 1,020               | first read one cycle     | ``test=rt1020e``       | 4.000          |
+|                     | early                    |                        |                |
++---------------------+--------------------------+------------------------+----------------+
+| 1,020               | every read waits T       | ``test=rt1020``        | 4.004          |
++---------------------+--------------------------+------------------------+----------------+
+| 1,021               | first read one cycle     | ``test=rt1021e``       | 4.004          |
+|                     | early                    |                        |                |
++---------------------+--------------------------+------------------------+----------------+
+| 1,023               | every read waits T       | ``test=rt1023``        | 4.016          |
++---------------------+--------------------------+------------------------+----------------+
+
+A release and attach in one cycle would bring the two cases at 1,020 and 1,021
+cycles to 4.000, and the rate at 1,023 cycles to 4.008 (4.012 in
+``test=rt1023``). The design has no such bypass, because it would put the R0
+flag test, the longest path of the block at placement, in front of the attach,
+the request register and the lookup queue handshake. The rates at 1,020, 1,021
+and 1,023 cycles are open items of sign-off (Natrolite-HPE Design Review,
+DR-13). The first two are within reach of a design with registered ports, and
+the third is not.
 
 The other resources have room to spare. A lookup takes two request cycles, one
 join (a join can start every second cycle), three bucket memory accesses (two
@@ -1086,13 +1110,20 @@ run is selected by the plusarg ``+test=NAME``, and the runs are listed below.
 +----------------------+---------------------------------------------------------------------------+
 | Run                  | Contents                                                                  |
 +======================+===========================================================================+
-| ``test=workload``    | Sustained lookups on a cuckoo and a hopscotch table, round trips of 8 to  |
-|                      | 1,000 cycles, results taken at once. Reports ``FIGURE cycles_per_lookup`` |
-|                      | and gives the activity for power.                                         |
+| ``test=workload``    | Sustained lookups on a cuckoo and a hopscotch table, round trips drawn    |
+|                      | from 8 to 1,000 cycles, results taken at once. Buckets queue for the      |
+|                      | response port, so the round trips seen reach several thousand cycles.     |
+|                      | Reports ``FIGURE cycles_per_lookup`` and gives the activity for power.    |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=rt1023``      | Every read answered 1,023 cycles after its acceptance or at the next free |
 |                      | beat, buckets in request order, so the second read of a lookup takes      |
 |                      | 1,024. Reports ``FIGURE rt1023_cycles_per_lookup``.                       |
++----------------------+---------------------------------------------------------------------------+
+| ``test=rt1019,``     | The same traffic at round trips of 1,019 and 1,020 cycles with every read |
+| ``rt1020,rt1020e,``  | waiting the round trip (the second then waits one cycle more), and of     |
+| ``rt1021e``          | 1,020 and 1,021 cycles with the first read of each lookup answered one    |
+|                      | cycle early. Each fails unless every measured round trip is the one its   |
+|                      | name gives, and reports ``FIGURE NAME_cycles_per_lookup``.                |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=join``        | Rounds of four lookups whose eight buckets come in fixed and random       |
 |                      | orders, with and without gaps, then streams of back-to-back joins.        |
@@ -1111,7 +1142,10 @@ run is selected by the plusarg ``+test=NAME``, and the runs are listed below.
 |                      | its last bucket's first beat.                                             |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=stray``       | Stray beats of each kind in traffic, a repeated candidate between the two |
-|                      | buckets of a lookup, counter reads, a disabled table enabled again.       |
+|                      | buckets of a lookup, counter reads, a disabled table enabled again, and a |
+|                      | stray bucket for a read presented on ``req_`` but not yet accepted        |
+|                      | (candidate 0, candidate 1 and an overflow read), with the result and      |
+|                      | ``STRAY_BEATS`` checked.                                                  |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=apb``         | All registers after reset and after writes, unmapped addresses, writes to |
 |                      | read-only registers, counters read in traffic.                            |

@@ -1,6 +1,6 @@
 # ==============================================================================
 # natrolite_hpe.common.toml
-# Macros, scan, port shares and crossings of both revisions
+# Macros, scan, ports, crossings and goals of every revision
 # ==============================================================================
 
 # ==============================================================================
@@ -87,3 +87,27 @@ reason = "held stable while the request is up, and used only behind the synchron
 scheme = "qualified"
 from   = ["u_regs.bridge_rdata", "u_regs.bridge_error"]
 reason = "held stable while the acknowledge is up, and used only behind the synchronized acknowledge"
+
+# ==============================================================================
+# Lookup rate near the longest round trip
+# ==============================================================================
+
+# Round trip of 1,019 cycles, every read waiting at least that long
+[[goal]]
+figure = "bench_rt1019_cycles_per_lookup"
+max    = 4.0
+
+# Round trip of 1,020 cycles, every read waiting at least that long
+[[goal]]
+figure = "bench_rt1020_cycles_per_lookup"
+max    = 4.0
+
+# Round trip of 1,020 cycles, the first read of a lookup answered one cycle early
+[[goal]]
+figure = "bench_rt1020e_cycles_per_lookup"
+max    = 4.0
+
+# Round trip of 1,021 cycles, the first read of a lookup answered one cycle early
+[[goal]]
+figure = "bench_rt1021e_cycles_per_lookup"
+max    = 4.0

@@ -159,6 +159,7 @@ module natrolite_hpe_tb;
     longint       due;
     bit           stale;
     bit           directed;
+    bit           first;
     lookup_record owner;
     int           read_number = -1;
   endclass
@@ -218,6 +219,7 @@ module natrolite_hpe_tb;
   int             rt_max = 40;
   int             gap_percent;
   bit             random_order = 1'b1;
+  bit             first_early;
   bit             auto_deliver = 1'b1;
   bit             stale_deliver;
   bit             clear_offers;
@@ -252,6 +254,11 @@ module natrolite_hpe_tb;
   longint         last_request_cycle;
   bit             offered_at_drain_end;
   bit             apb_unchecked;
+
+  // Round trips of candidate reads, first and second of a lookup
+  longint         trip_low[2];
+  longint         trip_high[2];
+  longint         trip_count[2];
 
   // ===========================================================================
   // Random numbers
@@ -626,6 +633,15 @@ module natrolite_hpe_tb;
       fail($sformatf("second outstanding read on context %0d candidate %0d",
                      req_context, req_candidate));
     bind_request(item);
+    if (item.owner != null && item.read_number >= 0
+        && item.owner.reads[item.read_number].kind != READ_OVERFLOW)
+      item.first = item.owner.read_context[1 - item.read_number] < 0;
+
+    // The first read of a lookup is answered one cycle early, so that the
+    // second read's beat 0 can follow its beat 1 at exactly the round trip
+    if (first_early && item.first && item.due - item.accepted > 8)
+      item.due--;
+
     outstanding[req_context][req_candidate]++;
     in_flight.push_back(item);
   endfunction
@@ -692,6 +708,29 @@ module natrolite_hpe_tb;
     end
   endfunction
 
+  function automatic void clear_trips();
+    foreach (trip_count[i]) begin
+      trip_low[i]   = -1;
+      trip_high[i]  = -1;
+      trip_count[i] = 0;
+    end
+  endfunction
+
+  function automatic void note_trip(read_item item, longint sample);
+    int     index;
+    longint trip;
+    if (item.owner == null || item.read_number < 0
+        || item.owner.reads[item.read_number].kind == READ_OVERFLOW)
+      return;
+    index = item.first ? 0 : 1;
+    trip  = sample - item.accepted;
+    if (trip_count[index] == 0 || trip < trip_low[index])
+      trip_low[index] = trip;
+    if (trip_count[index] == 0 || trip > trip_high[index])
+      trip_high[index] = trip;
+    trip_count[index]++;
+  endfunction
+
   function automatic int pick_item(longint sample);
     int choice;
     int seen;
@@ -741,13 +780,17 @@ module natrolite_hpe_tb;
       count_value[COUNT_STRAY]++;
   endfunction
 
-  // A stray must not meet a read that the engine may be about to request
+  // A stray must not meet a read that the engine may be about to request.
+  // Under req_hold no read is accepted at the edge that samples the beat, and
+  // a candidate whose read is only attached or presented must drop it.
   function automatic bit stray_safe(stray_t stray);
     lookup_record owner;
     if (stray.lone)
       return 1'b1;
     if (outstanding[stray.context_id][stray.candidate] != 0)
       return 1'b0;
+    if (req_hold)
+      return 1'b1;
     if (outstanding[stray.context_id][0] == 0 && outstanding[stray.context_id][1] == 0)
       return pending.size() == 0 && offers.size() == 0 && !lookup_valid && !req_valid;
     owner = context_owner[stray.context_id];
@@ -849,8 +892,10 @@ module natrolite_hpe_tb;
     last_progress = cycle;
     if (item.stale)
       count_beat(sample, 1'b0);
-    else
+    else begin
       note_delivery(item, sample);
+      note_trip(item, sample);
+    end
   endfunction
 
   function automatic void drive_ready();

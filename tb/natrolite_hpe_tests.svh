@@ -371,6 +371,7 @@
     rt_max               = 40;
     gap_percent          = 0;
     random_order         = 1'b1;
+    first_early          = 1'b0;
     auto_deliver         = 1'b1;
     stale_deliver        = 1'b0;
   endfunction
@@ -432,10 +433,13 @@
     wait_cycles(settle);
     first_cycle = cycle;
     first_count = result_total;
+    clear_trips();
     wait_cycles(window);
     rate = real'(cycle - first_cycle) / real'(result_total - first_count);
     $display("FIGURE %s %0.3f", figure, rate);
     $display("bench: %0d results in %0d cycles", result_total - first_count, cycle - first_cycle);
+    $display("bench: round trips in the window, first read %0d to %0d (%0d reads), second read %0d to %0d (%0d reads)",
+             trip_low[0], trip_high[0], trip_count[0], trip_low[1], trip_high[1], trip_count[1]);
   endtask
 
   bit traffic_on;
@@ -465,22 +469,39 @@
     check_counters("workload");
   endtask
 
-  task automatic test_rt1023();
-    builder.plan_tables();
-    program_planned(2);
-    builder.build_pool(600, 2, 0);
+  // Lookup rate at a constant round trip. A read is answered the round trip
+  // after its acceptance, or the first read of a lookup one cycle sooner when
+  // early is set, and takes the next free beat pair when the port is in use.
+  bit rate_pool_built;
+
+  task automatic rate_at(string name, int trip, bit early);
+    if (!rate_pool_built) begin
+      builder.plan_tables();
+      program_planned(2);
+      builder.build_pool(600, 2, 0);
+      rate_pool_built = 1'b1;
+    end
     default_knobs();
-    rt_min       = 1023;
-    rt_max       = 1023;
+    rt_min       = trip;
+    rt_max       = trip;
     random_order = 1'b0;
+    first_early  = early;
     traffic_on = 1'b1;
     fork
       feed_pool();
     join_none
-    measure_rate(3500, 8000, "rt1023_cycles_per_lookup");
+    measure_rate(3500, 8000, {name, "_cycles_per_lookup"});
+
+    // Round trips exactly as the run is named
+    if (trip_count[0] == 0 || trip_low[0] != trip - early || trip_high[0] != trip - early)
+      fail($sformatf("first reads took %0d to %0d cycles, expected %0d", trip_low[0],
+                     trip_high[0], trip - early));
+    if (trip_count[1] == 0 || trip_low[1] != trip + 1 - early || trip_high[1] != trip + 1 - early)
+      fail($sformatf("second reads took %0d to %0d cycles, expected %0d", trip_low[1],
+                     trip_high[1], trip + 1 - early));
     traffic_on = 1'b0;
     wait_idle(20000);
-    check_counters("rt1023");
+    check_counters(name);
   endtask
 
   // Two buckets of one context on consecutive beats, and interleaved contexts
@@ -974,6 +995,137 @@
     wait_strays_sent();
   endtask
 
+  // ===========================================================================
+  // Strays for reads that req_ has not accepted
+  // ===========================================================================
+
+  // A read is outstanding from its acceptance on req_, not from its attach
+  // (Natrolite-HPE Interface, section 9), so each of these buckets must be
+  // dropped and the lookup must take its result from the real buckets.
+  localparam int UNACCEPTED_CANDIDATE0 = 0;
+  localparam int UNACCEPTED_SKID       = 1;
+  localparam int UNACCEPTED_CANDIDATE1 = 2;
+  localparam int UNACCEPTED_OVERFLOW   = 3;
+
+  localparam bit [63:0] STRAY_POINTER = 64'hBADB_ADBA_D000_0000;
+
+  // Waits for a read to be presented on req_ and held there
+  task automatic wait_presented(bit [63:0] address, output bit [7:0] context_id);
+    int waited = 0;
+    while (!(req_valid === 1'b1 && req_ready === 1'b0 && req_addr === address)) begin
+      @(negedge clk);
+      if (++waited > 5000) begin
+        fail($sformatf("read of %016h never held on req_", address));
+        finish_run();
+      end
+    end
+    context_id = req_context;
+  endtask
+
+  task automatic stray_unaccepted(int kind, bit tight);
+    string        name;
+    string        timing;
+    bit [127:0]   key;
+    bit [15:0]    tag;
+    bit [7:0]     context_id;
+    bit [7:0]     held_context;
+    bit           candidate;
+    bit [31:0]    beats_before;
+    bit [31:0]    beats_after;
+    longint       counted;
+    lookup_record record;
+    bucket_t      bucket;
+    stray_t       stray;
+
+    // Lookup on table 4, a cuckoo table
+    key = builder.fresh_key(4);
+    case (kind)
+      UNACCEPTED_CANDIDATE0: begin
+        name = "candidate 0 on req_";
+        void'(builder.place_key(4, key, PLACE_CANDIDATE0));
+      end
+      UNACCEPTED_SKID:
+        name = "candidate 1 behind req_";
+      UNACCEPTED_CANDIDATE1: begin
+        name = "candidate 1 on req_";
+        void'(builder.place_key(4, key, PLACE_CANDIDATE1));
+      end
+      default: begin
+        name = "overflow read on req_";
+        void'(builder.place_key(4, key, 2));
+      end
+    endcase
+    builder.add_decoys(4, index0_of(builder.planned[4], key), 1, key);
+
+    // Stray count with the engine idle
+    default_knobs();
+    wait_strays_sent();
+    wait_idle(10000);
+    apb_read(12'h214, beats_before);
+    counted = count_value[COUNT_STRAY];
+
+    // Hold the read that the stray must not answer
+    req_hold = kind != UNACCEPTED_OVERFLOW;
+    wait_cycles(2);
+    tag = offer(key, 3'd4);
+    wait_accepted(tag, record);
+    if (record.reads.size() != (kind == UNACCEPTED_OVERFLOW ? 3 : 2))
+      fail($sformatf("%s: lookup %04h has %0d reads", name, tag, record.reads.size()));
+    candidate = kind == UNACCEPTED_SKID || kind == UNACCEPTED_CANDIDATE1;
+    case (kind)
+      UNACCEPTED_CANDIDATE0, UNACCEPTED_SKID:
+        wait_presented(record.reads[0].address, context_id);
+      UNACCEPTED_CANDIDATE1: begin
+        wait_presented(record.reads[0].address, context_id);
+
+        // req_ready high at one edge takes candidate 0 only
+        req_hold = 1'b0;
+        @(negedge clk);
+        req_hold = 1'b1;
+        wait_presented(record.reads[1].address, held_context);
+        if (held_context != context_id)
+          fail($sformatf("%s: candidates on contexts %0d and %0d", name, context_id,
+                         held_context));
+      end
+      default: begin
+        while (record.read_context[0] < 0 || record.read_context[1] < 0)
+          @(negedge clk);
+        req_hold = 1'b1;
+        wait_presented(record.reads[2].address, context_id);
+      end
+    endcase
+
+    // The lookup's key, valid, with a pointer that no table holds
+    bucket = builder.fresh_bucket(1'b0);
+    bucket = set_slot(bucket, random_range(0, 3), key, STRAY_POINTER, 1'b1);
+    stray.context_id = context_id;
+    stray.candidate  = candidate;
+    stray.lone       = 1'b0;
+    stray.data0      = bucket[511:0];
+    stray.data1      = bucket[1023:512];
+    strays.push_back(stray);
+    while (strays.size() > 0)
+      @(negedge clk);
+    if (count_value[COUNT_STRAY] != counted + 1)
+      fail($sformatf("%s: stray bucket for context %0d not sent", name, context_id));
+
+    // A tight release takes the read at the edge of the stray's beat 1
+    if (!tight)
+      wait_cycles(10);
+    req_hold = 1'b0;
+
+    // Two beats more, and the result from the real buckets
+    wait_idle(10000);
+    wait_cycles(8);
+    apb_read(12'h214, beats_after);
+    if (beats_after - beats_before != 32'd2)
+      fail($sformatf("%s: STRAY_BEATS went from %0d to %0d, expected 2 more", name, beats_before,
+                     beats_after));
+    timing = tight ? "tight" : "late";
+    $display("bench: stray bucket for the unaccepted %s, context %0d, %s release: STRAY_BEATS %0d to %0d, expected %s",
+             name, context_id, timing, beats_before, beats_after, result_text(record.expected));
+  endtask
+
   task automatic test_stray();
     bit [31:0]    value;
     lookup_record record;
@@ -1042,6 +1194,12 @@
       auto_deliver = 1'b1;
       wait_idle(4000);
       auto_deliver = 1'b0;
+    end
+
+    // Buckets for reads attached or presented but not accepted
+    for (int kind = UNACCEPTED_CANDIDATE0; kind <= UNACCEPTED_OVERFLOW; kind++) begin
+      stray_unaccepted(kind, 1'b0);
+      stray_unaccepted(kind, 1'b1);
     end
 
     // Table disabled and enabled again
@@ -1346,10 +1504,14 @@
     check_counters("reset_min");
   endtask
 
-  task automatic run_test(string name);
+  task automatic run_one(string name);
     case (name)
       "workload":   test_workload();
-      "rt1023":     test_rt1023();
+      "rt1019":     rate_at(name, 1019, 1'b0);
+      "rt1020":     rate_at(name, 1020, 1'b0);
+      "rt1020e":    rate_at(name, 1020, 1'b1);
+      "rt1021e":    rate_at(name, 1021, 1'b1);
+      "rt1023":     rate_at(name, 1023, 1'b0);
       "join":       test_join();
       "overflow":   test_overflow();
       "stall":      test_stall();
@@ -1361,4 +1523,16 @@
       "reset_min":  test_reset_min();
       default:      fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // A run can name several tests, separated by commas, which run in turn
+  task automatic run_test(string names);
+    int start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        test_name = names.substr(start, i - 1);
+        run_one(test_name);
+        start = i + 1;
+      end
+    test_name = names;
   endtask
