@@ -64,6 +64,8 @@ module hpe_context #(
   // ===========================================================================
 
   logic [7:0] r0_context;
+  logic [7:0] r0_context_expect;
+  logic [7:0] r0_context_outstanding;
   logic       r0_candidate;
 
   always_ff @(posedge clk) begin
@@ -80,6 +82,16 @@ module hpe_context #(
     r0_context   <= rsp_context;
     r0_candidate <= rsp_candidate;
     r0_data      <= rsp_data;
+  end
+
+  // Copies of the context that select the expected and outstanding flags,
+  // each with its own select tree. They load only with a beat, which they
+  // need alone, so that synthesis does not merge them with r0_context.
+  always_ff @(posedge clk) begin
+    if (rsp_valid) begin
+      r0_context_expect      <= rsp_context;
+      r0_context_outstanding <= rsp_context;
+    end
   end
 
   // ===========================================================================
@@ -127,10 +139,10 @@ module hpe_context #(
   logic entry_outstanding1;
   logic entry_overflow;
 
-  assign entry_expect0      = expect0[r0_context];
-  assign entry_expect1      = expect1[r0_context];
-  assign entry_outstanding0 = outstanding0[r0_context];
-  assign entry_outstanding1 = outstanding1[r0_context];
+  assign entry_expect0      = expect0[r0_context_expect];
+  assign entry_expect1      = expect1[r0_context_expect];
+  assign entry_outstanding0 = outstanding0[r0_context_outstanding];
+  assign entry_outstanding1 = outstanding1[r0_context_outstanding];
   assign entry_overflow     = overflow[r0_context];
 
   // The request port's transfer, registered: req_ready is a late input and
@@ -214,11 +226,11 @@ module hpe_context #(
     end else begin
       if (beat0 && expected) begin
         if (r0_candidate) begin
-          expect1[r0_context]      <= 1'b0;
-          outstanding1[r0_context] <= 1'b0;
+          expect1[r0_context_expect]           <= 1'b0;
+          outstanding1[r0_context_outstanding] <= 1'b0;
         end else begin
-          expect0[r0_context]      <= 1'b0;
-          outstanding0[r0_context] <= 1'b0;
+          expect0[r0_context_expect]           <= 1'b0;
+          outstanding0[r0_context_outstanding] <= 1'b0;
         end
       end
       if (accepted_valid) begin
