@@ -304,9 +304,9 @@ counted in the units that hold them, and the 18 macros are not counted.
 | ``hpe_issue``        | free map and allocation, overflow queue, parked   | 5,000    | 10,435     |
 |                      | overflow reads, request queue, ``req_`` port      |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
-| ``hpe_context``      | response register, expected-read and overflow     | 4,000    | 7,791      |
-|                      | flags of 256 contexts, release decision, drain    |          |            |
-|                      | window                                            |          |            |
+| ``hpe_context``      | response register, expected-read,                 | 4,000    | 7,791      |
+|                      | outstanding-read and overflow flags of 256        |          |            |
+|                      | contexts, release decision, drain window          |          |            |
 +----------------------+---------------------------------------------------+----------+------------+
 | ``hpe_bucket_store`` | 16 bucket macros, bank command and write data     | 9,000    | 12,474     |
 |                      | registers, gather mux                             |          |            |
@@ -384,8 +384,8 @@ named after the register that ends it, as listed below.
 +-------+-----------------------+------------------------------------------------------------------+
 | Stage | Unit                  | Work                                                             |
 +=======+=======================+==================================================================+
-| R0    | ``hpe_context``       | response register, test and set of the arrived flag, write or    |
-|       |                       | read, release decision                                           |
+| R0    | ``hpe_context``       | response register, test of the outstanding-read flag and update  |
+|       |                       | of the arrived flag, write or read, release decision             |
 +-------+-----------------------+------------------------------------------------------------------+
 | R1    | ``hpe_bucket_store``, | bank command and write data registers beside the macros, key and |
 |       | ``hpe_key_store``     | record read slot                                                 |
@@ -1208,4 +1208,8 @@ The RTL is frozen at commit 0e27259. The first full pass (runs 08 to 10)
 called for no RTL change: its misses are in the clock tree and in hold
 repair, and the gate-level simulation failure that it found was in the
 testbench. From the freeze on, coverage and mutants run in CI, and any RTL
-change needs its reason from a report, a review or a failing test.
+change needs its reason from a report, a review or a failing test. One change
+followed, for a failing test: ``hpe_context`` takes a beat 0 only for a read
+that ``req_`` has accepted (commit 8efc993), and its flag reads have their own
+copies of the response context (commit b7a3023), for the timing at placement
+that the first commit lost.
