@@ -56,6 +56,10 @@ run-25  (note 10)   sign-off   +33.6         0.0           +4.5    0         0  
 run-26  (note 10)   sign-off   +10.2         0.0           +4.5    0         0      10,989.4 (79,157 cells)
 run-27  (note 10)   ECO        0.0           0.0           +1.3    n/a       0      10,989.6 (79,157 cells)
 run-27  (note 10)   sign-off   +0.0          0.0           +5.0    0         0      10,989.6 (79,157 cells)
+run-28  (note 11)   placed     -24.2         -2.177        n/a     n/a       n/a    n/a (78,573 cells)
+run-28  b7a3023     placed     +6.9          0.0           n/a     n/a       n/a    10,749.8 (77,928 cells)
+run-28  b7a3023     global     +13.0         0.0           +9.2    0         n/a    11,486.9 (83,013 cells)
+run-28  b7a3023     ECO        +23.3         0.0           +2.3    n/a       0      (note 11)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -120,3 +124,10 @@ runs are scheduled. Run-25 is revision A and repeats run-19, run-26 is
 revision B and repeats run-20, and run-27 is revision C and repeats run-23
 and run-24. Run-25's sign-off figures are those of its release run, since
 its whole run in ``make signoff`` was killed for memory.
+
+Note 11: run-28 lays out the outstanding-read repair (record "Runs 28 and 29:
+the outstanding-read repair laid out"). Its first placement ran on commit
+8efc993 and missed by 24.2 ps, and the run went on from a placement of
+commit b7a3023. The routed row is the flow's own timing after the routed
+ECO, with 90,714 cells counted with taps and hold cells; sign-off's row
+follows its whole run. Revision B's rounds on run-28's database are run-29.

@@ -17,35 +17,38 @@ slot. It is one flat block, `natrolite_hpe`, in the ASAP7 PDK at 1.08 GHz
 `fakeram7_64x256` bucket macros and two `fakeram_256x128` key and record
 macros.
 
-<img src="runs/images/run19_routed.png" width="260" alt="routed layout">
+<img src="runs/images/run28_routed.png" width="260" alt="routed layout">
 
 Revision B runs the same block at 1.125 GHz. It is a timing ECO on revision
 A's routed database (`eco/`), with the RTL, netlist function, outline, pins,
 macros, power grid and clock tree unchanged, and it has its own sign-off
 configuration, `signoff/natrolite_hpe_revb.toml`. Revision C is the 1.2 GHz
 grade, made the same way on the same database (`eco/revc.mk`,
-`signoff/natrolite_hpe_revc.toml`). It meets its clock, and like revisions A
-and B it is open only on the rate at a 1,023-cycle round trip (below).
+`signoff/natrolite_hpe_revc.toml`).
 
-Release 1.1 is commit 58e3aba (tag `release-1.1`), with all three
-revisions. Its release run (runs 25 to 27, record "Runs 25 to 27: release
-1.1 from a clean checkout") built every stage with `make signoff` from a
-clean checkout of commit 4637135, then ran `make release` in the same
-checkout at commit 58e3aba, which changes only how the sign-off runs are
-scheduled (below). Release 1.0 is commit eaf1187 (tag `release-1.0`), with
-revisions A and B (runs 19 and 20). Revisions A and B are the same in both
-releases, line for line.
+The current layout is runs 28 and 29 (record "Runs 28 and 29: the
+outstanding-read repair laid out"), built anew from the RTL of commit
+b7a3023 by the flow in the tree. Every ECO script in the tree is part of
+the build of some revision, so no script of an earlier layout is left
+outside it. The RTL, frozen at commit 0e27259,
+changed at commits 8efc993 and b7a3023 for a failing test: a bucket for a
+read that was presented on `req_` but not yet accepted was taken as that
+read's response, and a read is now outstanding only from its acceptance
+(the interface's section 9). Revision A of run-28 meets its clock in the flow's own timing (setup +23.3 ps at SS, hold +2.3 ps at FF and +13.5 ps at SS), and revision B's rounds were running on it at this commit.
 
-No revision is signed off. The block is signed off when a whole `signoff`
-run gives SIGNOFF PASS and the project's checks pass. In release 1.1,
-`signoff run --release` failed in all three configurations on one item
-alone, the lookup rate at a 1,023-cycle round trip, 4.016 cycles a lookup
-against 4.0, which no design with registered request and response ports
-reaches (the specification's section 2.4 derives this), so it stays listed
-in `signoff/pending`. Every other check passed: SIGNOFF FAIL with 28 checks passed in revision
-A (run-25) and 29 in revisions B and C (runs 26 and 27). The
-project's checks of all three revisions passed, and each of their fault
-cases failed as it must. The RTL is frozen at commit 0e27259, and the outline is fixed (core
+Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
+eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
+their records are "Runs 25 to 27: release 1.1 from a clean checkout" and
+"Runs 19 and 20: release 1.0 from a clean checkout".
+
+The block is signed off when a whole `signoff` run gives SIGNOFF PASS and
+the project's checks pass. No revision is signed off. Every configuration
+carries goals on the lookup rate near the longest round trip, and three of
+them are missed in every revision (`signoff/pending`): 4.004 cycles a lookup
+at a round trip of 1,020 cycles with every read waiting it and at 1,021 with
+the first read answered one cycle early, where a release and attach in one
+cycle would reach 4.0, and 4.016 at 1,023 cycles, which no design with
+registered request and response ports reaches. The outline is fixed (core
 241.92 by 314.28 um). The specification is `doc/specification.rst`, the
 port-level reference is `doc/interface.rst`, the integration notes with the
 hand-off views are `doc/integration.rst`, and the review findings are in
@@ -53,33 +56,20 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 
 ## Targets and results
 
-Each figure names the run that made it (`runs/`) and its commit. Timing is
-the extracted routed database at the slow (SS), typical (TT) and fast (FF)
-corners, from sign-off's own runs.
+Each figure names the run that made it (`runs/`). Timing is the extracted
+routed database at the slow (SS), typical (TT) and fast (FF) corners.
+At this commit the whole sign-off runs of runs 28 and 29 had not started, so the figures below are the flow's own timing and reports of run-28's final database; sign-off's own figures replace them when its runs end.
 
-| Target | Specification | Revision A (1.08 GHz) | Revision B (1.125 GHz) | Revision C (1.2 GHz) |
-|---|---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B), 833.3 ps and 27 ps (C); 5% OCV | +33.6 ps at SS, +167.2 at TT, +212.2 at FF, both modes | +10.2 ps at SS, +149.1 at TT, +194.2 at FF, both modes | +0.0 ps at SS, +126.2 at TT, +164.7 at FF; shift +4584.4 at SS |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +2.7 ps at SS, +6.1 at TT, +4.5 at FF | +2.7 ps at SS, +6.1 at TT, +4.5 at FF | +1.7 ps at SS, +5.6 at TT, +5.0 at FF |
-| Register skew | 30 ps at SS (plan) | 27.8 ps at SS, 29.2 ps at FF, both modes | 27.8 ps at SS (tree unchanged) | 28.0 ps at SS (tree unchanged, signal wires routed again) |
-| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 62.3 ps or more, 0 hold cells at macro inputs | 63.0 ps or more, 0 hold cells at macro inputs | 62.3 ps or more, 0 hold cells at macro inputs |
-| Power at SS (bench run workload) | no limit (the drop takes 1.5 mW per bucket macro and 2.5 mW per key or record macro) | 119.85 mW: standard cells 35.81 mW, macros 84.04 mW (55.04 mW from their Liberty plus the 29 mW specified) | 123.51 mW: standard cells 37.27 mW, macros 86.24 mW (57.24 mW plus 29 mW) | 129.85 mW: standard cells 40.00 mW, macros 89.85 mW (60.85 mW plus 29 mW) |
-| Static IR drop | 3% per rail at SS | 1.55% on VDD, 2.08% on VSS at 119.9 mW, macros counted twice | 1.61% on VDD, 2.15% on VSS at 123.5 mW, macros counted twice | 1.70% on VDD, 2.27% on VSS at 129.9 mW, macros counted twice |
-| Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 | 3.998 |
-| Rate at a 1,023-cycle round trip | one lookup per four cycles | 4.016 (bench run rt1023), open | 4.016, open | 4.016, open |
-| Response register to result port | at most 6 cycles | 5 cycles (6 with four comparators), checked in every bench run | unchanged | unchanged |
-| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 15 bench items, 22 of 22 gate-level runs, coverage and mutants pass | the same | the same |
-| Cells | about 50,000 planned | 79,157 placed standard cells without taps (73,411 after synthesis) | 18 cells swapped (0.02%), at most 4% | 4,412 cells resized (5.6%): 4,400 Vt swaps and 12 larger drives; none added or removed |
-| SLVT share | at most 25% (plan: 15%) | 1.2% | 1.3% | 6.8% |
-| Utilization | 52% on the routed design | 51.5% (project layout check) | 51.5% | 51.5% |
-| Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged | unchanged |
-| Routing | no DRC marker, signals on M7 and below | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes | 0 router markers; DRC deck clean in its sampled windows (160 of 800); LVS passes |
-
-The figures are from the release run of release 1.1: revision A's from
-run-25, revision B's from run-26 and revision C's from run-27. They equal
-those of runs 19, 20 and 24, since run-25 repeats run-19 (and run-17), run-26
-repeats run-20 and run-27 repeats run-23 line for line in their final
-layouts, netlists and extractions.
+| Target | Specification | Revision A (1.08 GHz, run-28) | Revision B (1.125 GHz, run-29) |
+|---|---|---|---|
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +220.5 at FF (flow) | rounds running |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +2.3 at FF (flow) | rounds running |
+| Register spread | 30 ps at SS (plan) | 15.4 ps at SS, 25.5 ps at FF (flow) | |
+| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 84.4 ps or more at FF, 0 hold cells at macro inputs (flow) | |
+| Lookup rate, sustained workload | at most 4.0 cycles per lookup | 3.998 (bench run workload, RTL of b7a3023) | the same RTL |
+| Lookup rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and 1,021; 4.016 at 1,023 (bench runs on the RTL of b7a3023) | the same RTL |
+| Cells | about 50,000 planned | 90,714 with taps and hold cells (77,601 after synthesis) | |
+| Routing | no DRC marker, signals on M7 and below | 0 router markers after seven passes | |
 
 ## Tools
 
@@ -115,81 +105,97 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make signoff-record` | a whole sign-off run that renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
-their inputs changes. A whole rebuild of revision A to GDS takes about 95 minutes on 8
-threads, revision B's rounds about 13 minutes and revision C's about 85,
-and detailed routing needs about 41 GB of memory. In the release run of
-release 1.1, the stages up to revision C's last round took 3 h 6 min, two
-whole sign-off runs side by side on 5 threads 66 minutes, and the views and
-project checks 85 minutes. Revision C's release run alone on 10 threads
-took 54 minutes, and revisions A's and B's side by side on 7 threads
-61 minutes. Two whole runs side by side held up to 36 GB; three ran out of
-memory, so `make signoff` and `make release` run them in waves.
+their inputs changes. Revision A of run-28 took 4 h 14 min to GDS on 8
+threads, most of it in the setup repair after the tree (68 minutes for the
+stage) and in detailed routing (2 h 7 min, seven passes, up to 36 GB), and
+revision B's rounds were running at this commit. In release 1.1 revision C's rounds took
+about 85 minutes and a whole sign-off run about an hour. Two whole runs side
+by side held up to 36 GB; three ran out of memory, so `make signoff` and
+`make release` run them in waves.
 
 ## Status
 
-Release 1.1 (commit 58e3aba), for each revision:
+Runs 28 and 29, on the RTL of commit b7a3023:
 
-| | Revision A (run-25) | Revision B (run-26) | Revision C (run-27) |
+| | Revision A (run-28) | Revision B (run-29) | Revision C |
 |---|---|---|---|
-| `signoff run`, whole, in `make signoff` | killed for memory after 8 checks had passed, no verdict | SIGNOFF FAIL, 27 passed, failed: rtl on 5 threads (below), open: goals (rate at a 1,023-cycle round trip) | SIGNOFF FAIL, 27 passed, failed: rtl on 5 threads, open: the same goal |
-| `signoff run --release` | SIGNOFF FAIL, 28 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) | SIGNOFF FAIL, 29 passed, failed: goals (the same item) |
-| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | all pass, each round of revision C too; every fault case fails as it must |
-| Hand-off views | written, read back and compared | written, read back and compared | written, read back and compared |
+| Layout | routed, 0 router markers | ECO rounds running | not built on this RTL |
+| `signoff run`, whole | not yet run at this commit | not yet run | not run |
+| Project checks | not yet run at this commit | not yet run | not run |
+| Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
 
-Release 1.0 (commit eaf1187) gave the same verdicts for revisions A and B:
-whole runs SIGNOFF OPEN on the same goal (27 and 28 passed) and release
-runs SIGNOFF FAIL on it alone (28 and 29 passed).
-
-Closed in all three revisions: setup and hold at every corner in both modes,
-the register skew and the macros' lead, the static drop, the routing, DRC in
-the sampled windows, LVS, equivalence, the bench on RTL and netlists,
-coverage and mutants, and the project's own checks.
+Release 1.1 (commit 58e3aba, RTL before the repair) ended with release runs
+SIGNOFF FAIL in all three revisions, on the rate at a 1,023-cycle round trip
+alone (28 checks passed in revision A, 29 in B and C), and release 1.0
+(commit eaf1187) the same for revisions A and B.
 
 Open:
 
-- tool: the sign-off command's rtl check followed its thread count. On 5
-  threads, revisions B's and C's whole runs in release 1.1's `make signoff`
-  left one register more undecided, read the RTL a second time optimised,
-  and failed on start-state differences at the request address in cycle
-  0. The same netlists passed on 7 threads (revisions A and B, release
-  runs 25 and 26 and release 1.0) and on 10 (revision C, runs 24 and 27).
-  The Makefile pins the passing counts; the command is not changed, and a
-  run on another thread count may fail the check again with the design
-  unchanged.
-- Revision A has no whole sign-off run in release 1.1, since the kernel
-  killed it for memory; its release run ran every check.
-- Revision C meets setup at SS by 0.006 ps, so it has no margin, and its
-  hold at SS is +1.7 ps.
-- The lookup rate at a 1,023-cycle round trip, 4.016 against 4.0, in all three
-  revisions (`signoff/pending`). No design with registered ports can meet
+- Revision C is not yet built on the current RTL. Its ECO rounds
+  (`make revc`) start from revision A's routed database, and they did not
+  run on run-28's database in the time of this layout run: the stages of
+  revision A alone took 4 h 14 min, against 95 minutes in release 1.1. Revision C of release 1.1 (run-27)
+  has the stray-bucket defect and is superseded.
+- The hand-off views (`make views`, `views-check`, `views-compare`) were not
+  written again for runs 28 and 29, so `build/views/` and the view figures of
+  the integration notes are still those of release 1.1's layout.
+- The lookup rate at round trips of 1,020 cycles with every read waiting
+  and 1,021 with the first read one cycle early, 4.004 against 4.0, in
+  every revision (`signoff/pending`). A release and attach in one cycle
+  would meet it, and the design does not have that bypass (the
+  specification's section 2.4).
+- The lookup rate at a 1,023-cycle round trip, 4.016 against 4.0, in every
+  revision (`signoff/pending`). No design with registered ports can meet
   it, and the locked goal's comment calls the run a constant 1,023-cycle
   round trip, though each lookup's second read takes 1,024 cycles there.
-- The DRC deck samples 160 of the die's 800 windows in each run. Six more
-  draws on revision A (`--seed` 2 to 7) passed after the release run, but
-  the number of distinct windows covered is not known, and the rest are
-  unchecked.
-- The timing models are optimistic against flat timing, by up to 19 ps of
-  setup and 57 ps of hold at the inputs (`make views-compare`, record of
-  the release run), because `write_timing_model` leaves out the OCV
-  derates. The integration notes give the margins to keep, or the chip
-  times the block's ports flat from the netlist and SPEF views.
+- tool: the sign-off command's rtl check followed its thread count in
+  release 1.1. On 5 threads, revisions B's and C's whole runs left one
+  register more undecided, read the RTL a second time optimised, and failed
+  on start-state differences at the request address in cycle 0, while the
+  same netlists passed on 7 and 10 threads. The Makefile pins the passing
+  counts (7 for revisions A and B, 10 for C); the command is not changed.
+  Runs 28 and 29 ran on the same counts.
+- `test=workload` draws round trips of 8 to 1,000 cycles, but buckets queue
+  for the response port, so the round trips seen in its measured window run
+  from 15 to 3,763 cycles. Its rate of 3.998 is therefore not a measurement
+  at round trips under 1,000 cycles; the runs at 1,019 to 1,023 cycles are.
+- The stray cases of `test=stray` for reads that are attached or presented
+  but not accepted are directed; the random stray injector never aims at
+  such a read. A stray beat 0 sampled at the very edge at which its read is
+  accepted is not tested; the RTL drops it as a stray. Parked overflow reads
+  that are issued again have no stray case of their own.
+- The protocol model's stray rule (`protocol/messages.m`) leaves out a beat
+  for a read that is presented but not yet accepted, and it was not run
+  again, since `rumur` is not installed on this machine.
+- The DRC deck samples 160 of the die's 800 windows in each run, and the
+  rest are unchecked.
+- The timing models of release 1.1 were optimistic against flat timing, by
+  up to 19 ps of setup and 57 ps of hold at the inputs, because
+  `write_timing_model` leaves out the OCV derates. The integration notes
+  give the margins to keep, or the chip times the block's ports flat from
+  the netlist and SPEF views.
 - Mutant survivors 21 and 25 stay listed in the function-check record with
-  their reasons.
+  their reasons (28 of 30 caught in CI at commit b7a3023).
 - The macros have typical-only timing and power, so every figure through
   them is an estimate. Sign-off adds the specified 1.5 and 2.5 mW per macro
   (29 mW for the 18) to the power of the macros' own Liberty, which charges
   about 2.9 mW a macro at 1.08 GHz on the clock pin alone. The macros are
   therefore counted twice in the power and in the static drop, so both are
   estimates on the safe side (the specification's section 9).
+- The lock holds no limits file of revision B, whose limits are its own.
 
-RTL freeze: the RTL is frozen at commit 0e27259, and any change from here
-needs its reason from a report, a review or a failing test. The outline is
+RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
+needs its reason from a report, a review or a failing test. It changed once
+since, at commits 8efc993 and b7a3023, for the failing stray-bucket case of
+`test=stray`. The outline is
 fixed in `flow/floorplan.tcl` from the first routed pass.
 
 Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revisions B's and C's touched cells,
 grid, macros and keep-out against revision A), `make signoff` runs them after
-the command. `.ci/run` took about 14 minutes on 12 threads from a clean
-checkout of commit 6602742, with an empty HOME, and passed.
+the command. `.ci/run` took 27 minutes on 6 threads, beside the layout
+run, from a clean checkout of commit b7a3023 with an empty HOME, and
+passed; its mutant check caught 28 of 30 mutants and 20 of 20 control
+mutants.
