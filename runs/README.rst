@@ -59,7 +59,8 @@ run-27  (note 10)   sign-off   +0.0          0.0           +5.0    0         0  
 run-28  (note 11)   placed     -24.2         -2.177        n/a     n/a       n/a    n/a (78,573 cells)
 run-28  b7a3023     placed     +6.9          0.0           n/a     n/a       n/a    10,749.8 (77,928 cells)
 run-28  b7a3023     global     +13.0         0.0           +9.2    0         n/a    11,486.9 (83,013 cells)
-run-28  b7a3023     ECO        +23.3         0.0           +2.3    n/a       0      (note 11)
+run-28  b7a3023     ECO        +23.3         0.0           +2.3    n/a       0      11,711.5 (83,013 cells)
+run-29  b7a3023     ECO        +2.8          0.0           +2.3    n/a       0      11,711.5 (83,013 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -129,5 +130,7 @@ Note 11: run-28 lays out the outstanding-read repair (record "Runs 28 and 29:
 the outstanding-read repair laid out"). Its first placement ran on commit
 8efc993 and missed by 24.2 ps, and the run went on from a placement of
 commit b7a3023. The routed row is the flow's own timing after the routed
-ECO, with 90,714 cells counted with taps and hold cells; sign-off's row
-follows its whole run. Revision B's rounds on run-28's database are run-29.
+ECO; its cell count leaves out fill, taps and decap, as the project's
+layout check counts them. Sign-off's rows follow its whole runs. Run-29 is
+revision B's first round on run-28's database, timed at 888.9 ps; its second
+round was stopped before it ended (same record, section "Revision B").

@@ -120,3 +120,34 @@ routed layout:
 
 .. image:: images/run28_routed.png
    :width: 50%
+
+Revision B
+==========
+
+Revision B's first round swapped 72 cells to SLVT in six passes on run-28's
+database, timed at 888.9 ps:
+
+.. code-block:: text
+
+   corners (revb_round1_start): setup SS -12.7 / -135.8 ps, hold FF 2.3 / 0.0 ps, hold SS 13.5 ps, lead FF 84.4 ps, ...
+   revb: round 1 pass 1, 49 setup endpoints under 3.0 ps at SS
+   revb: round 1 pass 1, 60 cells swapped to SLVT
+   ...
+   revb: round 1 touched 72 cells
+   corners (revb_round1): setup SS 2.8 / 0.0 ps, hold FF 2.3 / 0.0 ps, hold SS 13.5 ps, lead FF 84.4 ps, 90714 cells, 52.1% utilization, 2959 hold cells (0 at macros)
+
+Round 2 resized one cell for the flow's margin of 3 ps (setup +4.3 ps at SS
+after the edit) and routed its nets again. The router's incremental pass ran
+over the whole die: its first pass took 30 minutes at up to 40 GB and left
+171 markers, and its second pass was 30% done after another 8 minutes. The
+round was stopped at 16:00 UTC, before its database was written, so that the
+sign-off runs of revisions A and B could run in the time left. Revision B of
+this run (run-29) is therefore round 1's database, made with ``make revb
+REVB_ROUNDS=1``; plain ``make revb`` builds round 2 as well, which has not
+completed on this layout. Round 1 meets revision B's setup at SS by 2.8 ps in
+the flow's timing, without the flow's margin of 3 ps.
+
+Revision B after round 1:
+
+.. image:: images/run29_revb_layout.png
+   :width: 50%

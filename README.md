@@ -34,7 +34,7 @@ outside it. The RTL, frozen at commit 0e27259,
 changed at commits 8efc993 and b7a3023 for a failing test: a bucket for a
 read that was presented on `req_` but not yet accepted was taken as that
 read's response, and a read is now outstanding only from its acceptance
-(the interface's section 9). Revision A of run-28 meets its clock in the flow's own timing (setup +23.3 ps at SS, hold +2.3 ps at FF and +13.5 ps at SS), and revision B's rounds were running on it at this commit.
+(the interface's section 9). Revision A of run-28 meets its clock in the flow's own timing (setup +23.3 ps at SS, hold +2.3 ps at FF and +13.5 ps at SS), and revision B's first round (run-29) meets 1.125 GHz there by 2.8 ps at SS. The whole sign-off runs of both were running at this commit.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -58,17 +58,19 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
 routed database at the slow (SS), typical (TT) and fast (FF) corners.
-At this commit the whole sign-off runs of runs 28 and 29 had not started, so the figures below are the flow's own timing and reports of run-28's final database; sign-off's own figures replace them when its runs end.
+At this commit the whole sign-off runs of runs 28 and 29 had not ended, so the figures below are the flow's own timing and the project's layout check of each database; sign-off's own figures replace them when its runs end.
 
 | Target | Specification | Revision A (1.08 GHz, run-28) | Revision B (1.125 GHz, run-29) |
 |---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +220.5 at FF (flow) | rounds running |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +2.3 at FF (flow) | rounds running |
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +220.5 at FF (flow) | +2.8 ps at SS (flow, round 1) |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +2.3 at FF (flow) | +13.5 ps at SS, +2.3 at FF (flow) |
 | Register spread | 30 ps at SS (plan) | 15.4 ps at SS, 25.5 ps at FF (flow) | |
 | Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 84.4 ps or more at FF, 0 hold cells at macro inputs (flow) | |
 | Lookup rate, sustained workload | at most 4.0 cycles per lookup | 3.998 (bench run workload, RTL of b7a3023) | the same RTL |
 | Lookup rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and 1,021; 4.016 at 1,023 (bench runs on the RTL of b7a3023) | the same RTL |
-| Cells | about 50,000 planned | 90,714 with taps and hold cells (77,601 after synthesis) | |
+| Cells | about 50,000 planned | 83,013 placed standard cells without fill, taps and decap (77,601 after synthesis) | 72 cells swapped to SLVT (0.09%), at most 4% |
+| SLVT share | at most 25% (plan: 15%) | 2.0% | 2.1% |
+| Utilization | 52% on the routed design | 52.1% (project layout check) | 52.1% |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers after seven passes | |
 
 ## Tools
@@ -108,7 +110,7 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 their inputs changes. Revision A of run-28 took 4 h 14 min to GDS on 8
 threads, most of it in the setup repair after the tree (68 minutes for the
 stage) and in detailed routing (2 h 7 min, seven passes, up to 36 GB), and
-revision B's rounds were running at this commit. In release 1.1 revision C's rounds took
+revision B's first round 11 minutes; its second round was stopped after 38 minutes in the router's incremental pass over the whole die (record of runs 28 and 29). In release 1.1 revision C's rounds took
 about 85 minutes and a whole sign-off run about an hour. Two whole runs side
 by side held up to 36 GB; three ran out of memory, so `make signoff` and
 `make release` run them in waves.
@@ -119,7 +121,7 @@ Runs 28 and 29, on the RTL of commit b7a3023:
 
 | | Revision A (run-28) | Revision B (run-29) | Revision C |
 |---|---|---|---|
-| Layout | routed, 0 router markers | ECO rounds running | not built on this RTL |
+| Layout | routed, 0 router markers | round 1 only (72 Vt swaps); round 2 stopped | not built on this RTL |
 | `signoff run`, whole | not yet run at this commit | not yet run | not run |
 | Project checks | not yet run at this commit | not yet run | not run |
 | Hand-off views | not written for this layout | not written | not written |
