@@ -13,28 +13,32 @@ Natrolite-HPE Integration Notes
 =========
 
 Natrolite-HPE is the remote hash-table probe engine of a key-value RDMA NIC.
-It is delivered as one flat hard block, ``natrolite_hpe``, in the ASAP7 PDK, in
-three revisions that share the outline, pins, macros, keep-out, power grid and
-clock tree. Revision A runs the core clock at 1.08 GHz, revision B at
-1.125 GHz and revision C at 1.2 GHz. Revision B differs from revision A only
-in the Vt of 18 standard cells and revision C in the size or Vt of 4,412, and each in
-its fill, which each ECO round places again, so any of them can take the same
-place in the chip floorplan. The APB clock and scan shift run at 100 MHz in
-all three.
+It is delivered as one flat hard block, ``natrolite_hpe``, in the ASAP7 PDK.
+Revision A runs the core clock at 1.08 GHz and revision B at 1.125 GHz.
+Revision B is made by a timing ECO round on revision A's routed database and
+differs from it only in the Vt of 72 standard cells and in the fill, which
+the round places again. The two revisions share the outline, pins, macros,
+keep-out, power grid and clock tree, so either can take the same place in the
+chip floorplan. The APB clock and scan shift run at 100 MHz in both.
+
+Revision C is a planned 1.2 GHz grade, made by ECO rounds on the same routed
+database. It has not been built on the current RTL, so it has no layout,
+sign-off run or views, and these notes give only its clock and constraints.
+The revision C of release 1.1 (run-27) was built from RTL that takes a bucket
+for a read not yet accepted on ``req_`` as that read's response, and it is
+superseded.
 
 The port protocols are given in the Natrolite-HPE Interface document, and the
 design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
-below names the run that made it. All three revisions come from the release
-run of release 1.1 (commit 58e3aba), one ``make signoff`` from a clean
-checkout of commit 4637135 followed by ``make release``. Revision A is
-run-25, and revisions B and C are run-26 and run-27, their timing ECO rounds
-on run-25's routed database. Run-25's layout, netlist and extraction are
-identical to those of run-17 and run-19, run-26's to run-20's, and run-27's
-to run-23's, so the figures below that name runs 19, 20, 23 and 24 hold for
-release 1.1 unchanged. No revision is signed off. The release runs of all
-three revisions failed on one item alone, the goal of the lookup rate at a
-1,023-cycle round trip (4.016 cycles a lookup against 4.0), and passed every
-other check.
+below names the run that made it. Revision A is run-28, every stage of the
+flow from the RTL of commit b7a3023 (``make final``), and revision B is
+run-29, the first ECO round on run-28's routed database (``make revb
+REVB_ROUNDS=1``). Revision B's second round has not completed on this layout.
+No revision is signed off. The whole sign-off runs of runs 28 and 29 have
+not yet given a verdict, so the figures that only sign-off measures (power,
+static drop, port-register arrivals and LVS) are still those of release 1.1's
+layout and name its runs (runs 19 to 26). In every revision the RTL misses
+three goals of the lookup rate near the longest round trip (section 7.1).
 
 The main physical figures of the block are listed below.
 
@@ -47,8 +51,8 @@ Coordinates     die coordinates in um, origin at the south-west corner of the di
 Signal layers   M1 to M7, with the pins on M4 and M5
 Power grid      rails on M1 and M2, straps on M5, M8 and M9, supply pins on M9
 SRAM macros     16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
-Standard cells  79,157 placed, without taps (run-19, run-20 and run-24)
-Utilization     51.5% of the core less the keep-out (run-19, run-20 and run-24)
+Standard cells  83,013 placed, without taps (run-28 and run-29)
+Utilization     52.1% of the core less the keep-out (run-28 and run-29)
 ==============  =================================================================
 
 =======
@@ -63,21 +67,21 @@ the west and east edges and on M5 on the north and south edges. Pins lie on
 the routing tracks, at least two tracks (0.096 um) apart. The pins of each
 interface are listed below with their span along the edge, which is y on the
 west and east edges and x on the north and south edges. The figures were
-measured on the routed database of run-19. Revision B has the same pins, which
-its sign-off run holds frozen, and run-20's layout places them identically.
+measured on the routed database of run-28. Revision B has the same pins, which
+its sign-off run holds frozen, and run-29's layout places them identically.
 
 +---------------+-------+--------+--------+----------------+---------------------------+
 | Ports         | Pins  | Edge   | Layer  | Pitch (um)     | Span along the edge (um)  |
 +===============+=======+========+========+================+===========================+
-| ``lookup_``   | 149   | west   | M4     | 0.096 or more  | 131.100 to 221.628        |
+| ``lookup_``   | 149   | west   | M4     | 0.096 or more  | 122.172 to 221.628        |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``result_``   | 122   | west   | M4     | 0.096 or more  | 94.812 to 120.636         |
+| ``result_``   | 122   | west   | M4     | 0.096 or more  | 94.812 to 123.420         |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``clk``       | 1     | west   | M4     |                | 216.156                   |
+| ``clk``       | 1     | west   | M4     |                | 215.676                   |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``rst_n``     | 1     | west   | M4     |                | 163.452                   |
+| ``rst_n``     | 1     | west   | M4     |                | 175.644                   |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``req_``      | 75    | east   | M4     | 0.096 or more  | 101.244 to 144.252        |
+| ``req_``      | 75    | east   | M4     | 0.096 or more  | 102.492 to 152.796        |
 +---------------+-------+--------+--------+----------------+---------------------------+
 | ``rsp_``      | 523   | east   | M4     | 0.096 or more  | 94.812 to 221.628         |
 +---------------+-------+--------+--------+----------------+---------------------------+
@@ -97,16 +101,18 @@ its sign-off run holds frozen, and run-20's layout places them identically.
 +---------------+-------+--------+--------+----------------+---------------------------+
 
 The pin placer orders the pins within each window, so the buses of one edge
-interleave. ``rsp_data`` spans the whole east window with ``req_`` inside it,
-and ``lookup_key`` shares its span with ``clk``, ``lookup_table`` and
-``lookup_valid``. The scan pins take the western 50 um of the south edge.
+interleave. ``rsp_data`` spans the whole east window with ``req_`` inside it.
+On the west edge ``lookup_key`` (174.396 to 221.628 um) shares its span with
+``clk``, ``rst_n``, ``lookup_table``, ``lookup_valid`` and ``lookup_ready``,
+and ``lookup_tag`` (122.172 to 136.572 um) overlaps the top of ``result_``
+by 1.248 um. The scan pins take the western 50 um of the south edge.
 
 2.2  Edges
 ----------
 
 The flow confines the west and east pins to the middle band between the inner
 bank rows, and the north and south pins to the strip west of the bank rows.
-The table below compares the measured spans of run-19 with those windows.
+The table below compares the measured spans of run-28 with those windows.
 
 =====  ====  ==================  ============================
 Edge   Pins  Measured span (um)  Window of the floorplan (um)
@@ -117,8 +123,9 @@ north  83    42.108 to 49.980    0 to 50.000
 south  36    0.732 to 49.980     0 to 50.000
 =====  ====  ==================  ============================
 
-The 990 signal pins and the two supply pins make 992 ports, every one with
-its label on its pin in run-19's LVS.
+The 990 signal pins and the two supply pins make 992 ports (run-28). Sign-off's
+LVS has not yet been run on run-28's GDS. In release 1.1 (run-19) every port
+had its label on its pin.
 
 ========
 3  Power
@@ -129,9 +136,8 @@ its label on its pin in run-19's LVS.
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the M9
 straps, which run from y = 1.071 to 315.369 um. The grid is listed below, as
-built by the flow's power stage and measured on run-19's database. The M8
-pitch is 10.8 um from run-17 on, and revision B keeps the grid unchanged on
-every layer.
+built by the flow's power stage and measured on run-28's database. Revision B
+keeps the grid unchanged on every layer.
 
 +---------+------------+------------+------------+-------------------------------------------------+
 | Layer   | Direction  | Width (um) | Pitch (um) | Straps and positions (um)                       |
@@ -154,9 +160,9 @@ the M5 straps.
 3.2  Feed points
 ----------------
 
-The static drop was solved with ideal supplies at the feed points below,
-which both revisions' sign-off configurations use. There is one point every
-50 um along each M9 strap, starting 25 um above its south end.
+The static drop is solved with ideal supplies at the feed points below, which
+the sign-off configurations of all three revisions use. There is one point
+every 50 um along each M9 strap, starting 25 um above its south end.
 
 ===  ======  ==================================================  ======
 Net  Straps  y of the points on each strap (um)                  Points
@@ -173,19 +179,21 @@ them.
 3.3  Static drop
 ----------------
 
-The drop of each revision at SS is listed below, from the sign-off runs. The
-power is that of the testbench's sustained workload at SS, run at each
-revision's own clock. The limit is 3% per rail, 18.9 mV at 0.63 V.
+The drop of each revision at SS is listed below. The power is that of the
+testbench's sustained workload at SS, run at each revision's own clock. The
+limit is 3% per rail, 18.9 mV at 0.63 V. Runs 28 and 29 have no sign-off
+verdict yet, so the figures are those of release 1.1's layout (run-19 and
+run-20), whose netlist has 79,157 cells against run-28's 83,013. They stand as
+estimates for runs 28 and 29 until those runs' sign-off figures replace them.
 
 ========  ======  ========  ========  ===============  ===============
 Revision  Run     Clock     Power     VDD drop         VSS drop
 ========  ======  ========  ========  ===============  ===============
 A         run-19  925.9 ps  119.9 mW  1.55% (9.8 mV)   2.08% (13.1 mV)
 B         run-20  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
-C         run-24  833.3 ps  129.9 mW  1.70% (10.7 mV)  2.27% (14.3 mV)
 ========  ======  ========  ========  ===============  ===============
 
-In all three runs and on both rails the worst point is a buffer of the macros'
+In both runs and on both rails the worst point is a buffer of the macros'
 clock tree at (107.676, 291.87) um, north of the last row of feed points.
 
 Sign-off takes each macro at the power of its Liberty and adds the macro's
@@ -202,11 +210,10 @@ Revision  Run     Standard cells  Macros, Liberty  Macros, added    Macros    To
 ========  ======  ==============  ===============  ===============  ========  =========
 A         run-19  35.81 mW        55.04 mW         29.00 mW         84.04 mW  119.85 mW
 B         run-20  37.27 mW        57.24 mW         29.00 mW         86.24 mW  123.51 mW
-C         run-24  40.00 mW        60.85 mW         29.00 mW         89.85 mW  129.85 mW
 ========  ======  ==============  ===============  ===============  ========  =========
 
-The standard cells and the macros' Liberty alone give 90.85 mW in revision A,
-94.51 mW in revision B and 100.85 mW in revision C.
+The standard cells and the macros' Liberty alone give 90.85 mW in revision A
+and 94.51 mW in revision B (run-19 and run-20).
 
 ===========
 4  Keep-out
@@ -214,7 +221,7 @@ The standard cells and the macros' Liberty alone give 90.85 mW in revision A,
 
 The block leaves a keep-out for the die's process and thermal monitor, which
 the die floorplan places. Its figures are listed below, as set by the
-floorplan script and read from run-19's layout.
+floorplan script and read from run-28's layout.
 
 +------------+-----------------------------------------------------------------------------+
 | Item       | Value                                                                       |
@@ -235,8 +242,8 @@ floorplan script and read from run-19's layout.
 
 The chip places the monitor in this area, and the monitor can use M1 to M3
 there. The project's layout check found no cell and no M1 to M3 shape in the
-area on run-19, and revisions B's and C's checks found it unchanged and
-empty on run-20 and run-23.
+area on run-28, and revision B's check found it unchanged and empty on
+run-29.
 
 The abstract view leaves the keep-out open on M1, M2 and M3 (section 10).
 It has no placement blockage, so the chip's floorplan must take the area for
@@ -256,7 +263,8 @@ therefore deliver each clock to its pin earlier than to the partner's
 registers by the block's insertion delay, which the timing models carry as
 the minimum and maximum clock-tree path of the clock pin. The mean arrivals
 that sign-off measured are listed below. The tree is the same in both
-revisions, and run-20 gives the same figures as run-19.
+revisions. Runs 28 and 29 have no sign-off verdict yet, so the figures
+below are those of release 1.1's layout (run-19, the same in run-20).
 
 +----------+----------------------+----------------------+------------+--------------------------+
 | Clock    | Period, A and B      | Mean arrival at SS,  | Port       | Largest offset from the  |
@@ -269,11 +277,13 @@ revisions, and run-20 gives the same figures as run-19.
 +----------+----------------------+----------------------+------------+--------------------------+
 
 The timing models carry the tree as the clock pins' minimum and maximum
-clock-tree paths, listed below for the rising edge (run-19, and the same in
-run-20). The minimum is the macros' early tree, and the maximum the latest
-register. The models take no OCV derate and an ideal edge at the pin, so
-these figures lie below the mean arrivals above, which include the
-constraints' driver at the pin (about 36 ps at SS) and the 5% derate.
+clock-tree paths, listed below for the rising edge. The figures come from
+release 1.1's timing models (run-25, the same in run-26), since the views of
+runs 28 and 29 are not yet written (section 10). The minimum is the macros'
+early tree, and the maximum the latest register. The models take no OCV
+derate and an ideal edge at the pin, so these figures lie below the mean
+arrivals above, which include the constraints' driver at the pin (about 36 ps
+at SS) and the 5% derate.
 
 =========  ==========================  ==========================
 Corner     ``clk`` min / max (ps)      ``pclk`` min / max (ps)
@@ -287,20 +297,22 @@ The clock tree must not be rebuilt or buffered inside the block. The 18
 macros are clocked ahead of the registers by a tree of their own, so that
 their input hold is met without delay cells. The registers' spread was
 narrowed on the routed database by Vt swaps of whole branches, because
-routing moved the arrivals by 24 to 55 ps after the tree was built. A rebuilt
-tree would keep neither. The figures that depend on the tree are listed
-below, from the project's clock check of run-19 and revisions B's and C's
-checks of run-20 and run-23. Run-23, whose signal wires were all routed
-again, reads 28.0 ps of skew and 63.0 ps of lead.
+routing moves the arrivals after the tree is built. In run-28 the swaps took
+1,291 clock buffers and brought the spread at SS from 47.3 to 15.4 ps. A
+rebuilt tree would keep neither the lead nor the spread. The figures that
+depend on the tree are listed below. The skew at SS and the macros' lead come
+from the project's clock checks of run-28 and run-29, which give the same
+figures in modes ``func`` and ``shift``. The skew at FF and the hold cells
+come from the flow's own report of each extraction.
 
-==========================================  ==============  =================
-Figure                                      Limit           Run-19 to run-22
-==========================================  ==============  =================
-register skew of ``clk`` at SS, both modes  30 ps           27.8 ps
-register skew of ``clk`` at FF                              29.2 ps
-macros' clock lead at FF                    at least 50 ps  62.3 ps or more
-hold cells at macro inputs                  none            0
-==========================================  ==============  =================
+==========================================  ==============  ===========  ===========
+Figure                                      Limit           Run-28       Run-29
+==========================================  ==============  ===========  ===========
+register skew of ``clk`` at SS, both modes  30 ps           15.4 ps      15.4 ps
+register skew of ``clk`` at FF                              25.5 ps      25.5 ps
+macros' clock lead at FF                    at least 50 ps  84.4 ps      84.4 ps
+hold cells at macro inputs                  none            0            0
+==========================================  ==============  ===========  ===========
 
 =========
 6  Resets
@@ -401,9 +413,26 @@ a + 2,056 even after the shortest core reset, so no bucket from before the
 reset can join a lookup attached after it. ``DRAIN_CYCLES`` must stay above
 the engine's answer time.
 
-The block sustains one lookup per four cycles without overflow reads. At a
-constant round trip of 1,023 cycles the testbench measured 4.016 cycles a
-lookup in run-19 and run-20, which is the open item of section 1.
+Without overflow reads, the block sustains one lookup per four cycles up to a
+round trip of 1,020 cycles when the transport engine answers the first read of
+a lookup one cycle early, and up to 1,019 cycles when every read waits the
+full round trip. Above that the rate falls, as listed below (bench run
+``test=rt1019,rt1020,rt1020e,rt1021e`` and ``test=rt1023``, on the RTL of
+runs 28 and 29).
+
+========================  ==========================  ================
+Round trip (cycles)       Reads                       Cycles per lookup
+========================  ==========================  ================
+1,019                     every read waits it         4.000
+1,020                     first read one cycle early  4.000
+1,020                     every read waits it         4.004
+1,021                     first read one cycle early  4.004
+1,023                     every read waits it         4.016
+========================  ==========================  ================
+
+The rates at 1,020 and 1,021 cycles are within reach of a design with
+registered ports, and the rate at 1,023 cycles is not. All three are open
+items of section 1.
 
 7.2  Stray beats
 ----------------
@@ -440,23 +469,23 @@ A beat that no outstanding read expects is handled as listed below.
 The block has 17 scan chains, stitched by location after placement. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are clocked by
 ``clk`` and chain 16 by ``pclk``. The lengths and inversions below were traced
-from run-19's final netlist, and the project's scan shift simulation flushed
-every chain with them. An inverted chain gives at ``scan_out`` the complement
-of the bit shifted in.
+from run-28's final database. Every flip-flop of a chain passes its bit on
+from ``QN``, so a chain with an odd number of flip-flops gives at
+``scan_out`` the complement of the bit shifted in.
 
-============================  ========  ===============  ========
-Chains                        Clock     Flip-flops each  Inverted
-============================  ========  ===============  ========
-0, 1, 3, 5, 7, 8, 10, 12, 14  ``clk``   789              yes
-2, 4, 6, 9, 11, 13, 15        ``clk``   790              no
-16                            ``pclk``  87               yes
-============================  ========  ===============  ========
+=============================  ========  ===============  ========
+Chains                         Clock     Flip-flops each  Inverted
+=============================  ========  ===============  ========
+1, 3, 5, 7, 8, 10, 12, 14, 15  ``clk``   823              yes
+0, 2, 4, 6, 9, 11, 13          ``clk``   822              no
+16                             ``pclk``  87               yes
+=============================  ========  ===============  ========
 
-The chains hold 12,631 flip-flops in ``clk`` and 87 in ``pclk``. Revisions B
-and C have the same chains, since their rounds added, removed and moved no
-cell and changed only the Vt of 18 cells and the Vt or size of 4,412. The
-scan shift simulation was not run on run-20's netlist, and it passed on
-run-23's (``check-revc-scan``).
+The chains hold 13,161 flip-flops in ``clk`` and 87 in ``pclk``. Revision B
+has the same chains, since its round adds, removes and moves no cell and
+changes only the Vt of 72. The project's scan shift simulation flushed every
+chain of run-28's netlist with these lengths and inversions. It was not run on
+run-29's netlist.
 
 8.2  Test protocol
 ------------------
@@ -491,7 +520,8 @@ The budgets below are the input and output delays outside the block, against
 the clock at the register nearest the mean arrival (section 5). Minimum delays
 are 0 on every port. The sign-off constraints drive every input with a
 ``BUFx4_ASAP7_75t_R`` and load every port with 4 fF. The budgets of mode
-``func`` are listed below.
+``func`` are listed below. Revision C's column is that of its constraints,
+which stand ready for the planned grade.
 
 +--------------------------------------+----------+----------------------+----------------------+----------------------+
 | Ports                                | Clock    | Revision A           | Revision B           | Revision C           |
@@ -530,37 +560,34 @@ timed at the top level.
 9.2  Differences between revisions
 ----------------------------------
 
-The three revisions differ as listed below. Slack is sign-off's, on the
-extraction, in both modes. It rests on the macros' typical-only Liberty, so
-it is an estimate, as are the power and the drop (section 3.3).
+Revisions A and B differ as listed below. Slack is the worst of both modes
+in sign-off's timing reports of runs 28 and 29, whose whole runs had not
+given a verdict when these notes were written. Both runs found one pin over
+the slew limit at SS (``u_bucket_store/place17401/A``, 336.8 ps against
+320 ps, on the net ``r0_data[198]``), which is open. Slack rests on the
+macros' typical-only Liberty, so it is an estimate, as are the power and the
+drop (section 3.3).
 
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| Item                               | Revision A (run-19)          | Revision B (run-20)          | Revision C (run-24)          |
-+====================================+==============================+==============================+==============================+
-| core clock                         | 1.08 GHz, 925.9 ps           | 1.125 GHz, 888.9 ps          | 1.2 GHz, 833.3 ps            |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| setup and hold uncertainty         | 28 ps and 8 ps               | 27 ps and 8 ps               | 27 ps and 8 ps               |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| ``lookup_`` and ``result_`` budget | 370.4 ps                     | 355.6 ps                     | 333.3 ps                     |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| ``req_`` and ``rsp_`` budget       | 463.0 ps                     | 445.0 ps                     | 416.7 ps                     |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| cells touched against revision A   |                              | 18 of 79,157 (0.02%), Vt     | 4,412 of 79,157 (5.6%), Vt   |
-|                                    |                              | swaps to SLVT, against at    | swaps and 12 larger drives,  |
-|                                    |                              | most 4%                      | no limit                     |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| SLVT share                         | 1.2%                         | 1.3%                         | 6.8%                         |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| setup slack at SS, TT, FF          | +33.6, +167.2, +212.2 ps     | +10.2, +149.1, +194.2 ps     | +0.0, +126.2, +164.7 ps      |
-|                                    |                              |                              |                              |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| hold slack at SS, TT, FF           | +2.7, +6.1, +4.5 ps          | +2.7, +6.1, +4.5 ps          | +1.7, +5.6, +5.0 ps          |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| power at SS, standard cells and    | 35.81 and 84.04 mW           | 37.27 and 86.24 mW           | 40.00 and 89.85 mW           |
-| macros                             |                              |                              |                              |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
-| static drop on VDD and VSS         | 1.55% and 2.08% at 119.9 mW  | 1.61% and 2.15% at 123.5 mW  | 1.70% and 2.27% at 129.9 mW  |
-+------------------------------------+------------------------------+------------------------------+------------------------------+
+==================================  =====================  ==========================
+Item                                Revision A (run-28)    Revision B (run-29)
+==================================  =====================  ==========================
+core clock                          1.08 GHz, 925.9 ps     1.125 GHz, 888.9 ps
+setup and hold uncertainty          28 ps and 8 ps         27 ps and 8 ps
+``lookup_`` and ``result_`` budget  370.4 ps               355.6 ps
+``req_`` and ``rsp_`` budget        463.0 ps               445.0 ps
+cells touched against revision A                           72 of 83,013 (0.09%), Vt
+                                                           swaps to SLVT, against at
+                                                           most 4%
+SLVT share                          2.0%                   2.1%
+setup slack at SS, TT and FF        +23.3, +171.9 and      +2.8, +153.9 and
+                                    +220.1 ps              +202.0 ps
+hold slack at SS, TT and FF         +13.5, +7.7 and        +13.5, +7.7 and
+                                    +2.3 ps                +2.3 ps
+==================================  =====================  ==========================
+
+Revision C would run at 1.2 GHz (833.3 ps) with 27 ps of setup and 8 ps of
+hold uncertainty and the budgets of section 9.1. It has no layout on the
+current RTL, so it has no figures here.
 
 ==================
 10  Hand-off views
@@ -569,11 +596,15 @@ it is an estimate, as are the power and the drop (section 3.3).
 10.1  Files
 -----------
 
-``make views`` writes the views of each revision into ``build/views/reva``,
-``build/views/revb`` and ``build/views/revc``, from revision A's final database
-(run-25) and from the last ECO rounds of revisions B (run-26) and C
-(run-27), as the release run of release 1.1 wrote them. The files of each revision are listed
-below.
+``make views`` writes the views of each revision into ``build/views/reva``
+and ``build/views/revb``, from revision A's final database and from revision
+B's last ECO round. Revision C's views go into ``build/views/revc`` once its
+rounds have run. The views of runs 28 and 29 are not yet written. The
+read-back and model comparison below, and the timing models' clock-tree paths
+in section 5, are therefore those of the views of release 1.1's layout (run-25
+and run-26). That layout was built from the RTL before the outstanding-read
+repair, so its views must not be handed off with the current revisions. The
+files of each revision are listed below.
 
 +------------------------------+-----------------+------------------------------------------------+
 | File                         | Content         | How it is made                                 |
@@ -630,16 +661,16 @@ vias to the cells' pins, with the macros taken as their LEF pins.
 ---------------
 
 ``make views-check`` reads every view of both revisions back. The abstract
-and the three timing models are read by OpenROAD and must hold the
-netlist's 990 signal ports and the two supplies. Both netlists must link
-against the PDK's cells and the 18 macros with equal instance counts
-(1,229,285, fill included). Each SPEF is read onto the netlist, and only
-drivers of nets without a load may be left unannotated (212, the unused bits
+and the three timing models are read by OpenROAD and must hold the netlist's
+990 signal ports and the two supplies. Both netlists must link against the
+PDK's cells and the 18 macros with equal instance counts (1,229,285, fill
+included, in run-25). Each SPEF is read onto the netlist, and only drivers of
+nets without a load may be left unannotated (212 in run-25, the unused bits
 of the bucket gather). Each SDC is read onto the netlist with every object
-matched, and KLayout must find the top cell and the 18 macros in the GDS.
-The stage fails on a truncated abstract and on a constraint naming a missing
-port. In the release run of release 1.1 every view of all three revisions
-read back, and both fault cases failed the read-back.
+matched, and KLayout must find the top cell and the 18 macros in the GDS. The
+stage fails on a truncated abstract and on a constraint naming a missing
+port. Every view of run-25 and run-26 read back, and both fault cases failed
+the read-back.
 
 10.4  Timing models against flat timing
 ---------------------------------------
@@ -649,11 +680,9 @@ one-instance wrapper under the functional constraints and compares it with
 flat timing of the final database. The port budgets are moved from the
 reference register to the clock pin by that register's flat arrival after
 the pin (392.3 ps early and 445.9 ps late for ``clk`` at SS, 84.9 and
-97.6 ps for ``pclk``). The worst slack of each interface in
-revision A (run-19, and again run-25) is listed below, in ps. Revision B
-(run-26) gives the same differences to within 0.1 ps. Revision C (run-27)
-gives differences within 0.9 ps of these, at its own slack (response
-inputs: +1.0 ps flat and +16.7 ps in the model, for setup).
+97.6 ps for ``pclk``, in run-25). The worst slack of each interface in
+revision A (run-25) is listed below, in ps. Revision B (run-26) gives the
+same differences to within 0.1 ps.
 
 =========  =======  ======  =======  =======  ==========
 Interface  Side     Check   Flat     Model    Difference
@@ -688,7 +717,8 @@ underated. A model written with the 107.6 ps edge that the constraints'
 driver gives at ``clk`` moved the input hold difference to about +32 ps and
 the input setup difference to about +41 ps, so no single setting makes the
 model agree with flat timing. The models therefore serve floorplanning and
-budgeting at the chip level. The chip's sign-off must time the block's port
+budgeting at the chip level. The margins below are taken from the comparison
+of run-25 and run-26. The chip's sign-off must time the block's port
 paths flat, with the netlist and SPEF views, or else keep at least 60 ps of
 hold and 20 ps of setup margin at the block's inputs and 15 ps at its
 outputs when it uses the models.

@@ -151,3 +151,63 @@ Revision B after round 1:
 
 .. image:: images/run29_revb_layout.png
    :width: 50%
+
+Whole sign-off runs
+===================
+
+The whole sign-off runs of revisions A and B ran side by side on 7 threads
+each (``make signoff-runs`` with the waves of revisions A and B and
+``SIGNOFF_FLAGS=--record``) from 16:00 UTC, with the project's checks of
+both revisions beside them. At this commit both runs were still running: revision A had passed 18 checks and revision B 19, and each had failed the electrical check on one pin's slew.
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 3622 s
+         fail slew/func/SS: 1 pins over; worst u_bucket_store/place17401/A 0.3368 ns (at most 0.32)
+         fail slew/shift/SS: 1 pins over; worst u_bucket_store/place17401/A 0.3368 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 3626 s
+   PASS  corners      11 of 11 items passed, 3626 s
+
+The slew miss is one pin in both revisions. The net ``r0_data[198]`` is
+driven by an INVx2 behind the response register and reaches four sinks
+spread over 155 um of die height, from the bucket store's buffer at
+y = 91.5 um to the join at y = 246.5 um. The routed ECO of the flow repairs
+setup and hold, not slew, so the miss reached sign-off. It is listed in
+``signoff/pending``; an ECO that upsizes the driver or buffers the net, with
+the net routed again, is the fix, and it was not run in this session.
+
+Sign-off's worst slack of each corner and mode, from the timing reports of
+both runs:
+
+=====================  ========================  ========================
+Slack (ps)             Run-28 (A, 925.9 ps)      Run-29 (B, 888.9 ps)
+=====================  ========================  ========================
+setup SS / TT / FF     +23.3 / +171.9 / +220.1   +2.8 / +153.9 / +202.0
+setup in shift, SS     +4584.2                   +4585.2
+hold SS / TT / FF      +13.5 / +7.7 / +2.3       +13.5 / +7.7 / +2.3
+=====================  ========================  ========================
+
+The project's checks of both revisions passed, and each fault case failed as
+it must (``check-floorplan``, ``check-layout``, ``check-clocks``,
+``check-scan``, ``check-xprop``, ``check-scan-shift``, ``check-revb`` and
+``check-revb-clocks``, with their ``-fault`` twins):
+
+.. code-block:: text
+
+   PASS utilization        52.1% (cells 11711.5 + macros 27706.6 um2 over 75630.6 um2 of core less 400.0 of keep-out), target 52% +/- 2
+   PASS slvt_budget        2.0% SLVT (1637 of 83013 cells, fill, taps and decap left out), budget 15%
+   PASS register_skew  clk 15.4 ps across 13161 registers in func (limit 30.0), 11.7 ps without the outer 1%
+   PASS macro_lead     18 macros lead by 84.4 ps or more in func (limit 50.0)
+   PASS coverage               13248 of 13248 scan flip-flops on a chain
+   PASS touched_cells      72 of 83013 cells (0.09%), limit 4% (3320 cells): added 0, removed 0, resized 72, moved 0
+   XPROP PASS
+   SCAN SHIFT PASS
+
+What was not run
+================
+
+- Revision C's rounds and sign-off run, on this RTL.
+- Revision B's second round, stopped in its routing (section "Revision B").
+- The hand-off views, their read-back and the model comparison of runs 28
+  and 29 (``make views``, ``views-check``, ``views-compare``).
+- ``make release``.

@@ -34,7 +34,7 @@ outside it. The RTL, frozen at commit 0e27259,
 changed at commits 8efc993 and b7a3023 for a failing test: a bucket for a
 read that was presented on `req_` but not yet accepted was taken as that
 read's response, and a read is now outstanding only from its acceptance
-(the interface's section 9). Revision A of run-28 meets its clock in the flow's own timing (setup +23.3 ps at SS, hold +2.3 ps at FF and +13.5 ps at SS), and revision B's first round (run-29) meets 1.125 GHz there by 2.8 ps at SS. The whole sign-off runs of both were running at this commit.
+(the interface's section 9). In sign-off's timing, revision A of run-28 meets setup by 23.3 ps at SS and hold by 2.3 ps at FF, and revision B's first round (run-29) meets 1.125 GHz by 2.8 ps at SS. One pin is over the slew limit in both.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -58,20 +58,28 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
 routed database at the slow (SS), typical (TT) and fast (FF) corners.
-At this commit the whole sign-off runs of runs 28 and 29 had not ended, so the figures below are the flow's own timing and the project's layout check of each database; sign-off's own figures replace them when its runs end.
+Setup and hold are sign-off's own timing reports of runs 28 and 29; the
+whole runs had not given their verdicts at this commit (Status below).
 
 | Target | Specification | Revision A (1.08 GHz, run-28) | Revision B (1.125 GHz, run-29) |
 |---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +220.5 at FF (flow) | +2.8 ps at SS (flow, round 1) |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +2.3 at FF (flow) | +13.5 ps at SS, +2.3 at FF (flow) |
-| Register spread | 30 ps at SS (plan) | 15.4 ps at SS, 25.5 ps at FF (flow) | |
-| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 84.4 ps or more at FF, 0 hold cells at macro inputs (flow) | |
-| Lookup rate, sustained workload | at most 4.0 cycles per lookup | 3.998 (bench run workload, RTL of b7a3023) | the same RTL |
-| Lookup rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and 1,021; 4.016 at 1,023 (bench runs on the RTL of b7a3023) | the same RTL |
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +171.9 at TT, +220.1 at FF; shift +4584.2 at SS | +2.8 ps at SS, +153.9 at TT, +202.0 at FF; shift +4585.2 at SS |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +7.7 at TT, +2.3 at FF | +13.5 ps at SS, +7.7 at TT, +2.3 at FF |
+| Slew | 320 ps at SS (Liberty) | one pin at 336.8 ps, open | the same pin, open |
+| Register skew | 30 ps at SS (plan) | 15.4 ps at SS, both modes (project clock check) | 15.4 ps at SS (tree unchanged) |
+| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 84.4 ps or more, 0 hold cells at macro inputs | 84.4 ps or more, 0 hold cells at macro inputs |
+| Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 |
+| Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same |
+| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items, coverage and mutants pass | the same |
 | Cells | about 50,000 planned | 83,013 placed standard cells without fill, taps and decap (77,601 after synthesis) | 72 cells swapped to SLVT (0.09%), at most 4% |
 | SLVT share | at most 25% (plan: 15%) | 2.0% | 2.1% |
 | Utilization | 52% on the routed design | 52.1% (project layout check) | 52.1% |
-| Routing | no DRC marker, signals on M7 and below | 0 router markers after seven passes | |
+| Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
+| Routing | no DRC marker, signals on M7 and below | 0 router markers; DRC deck clean in its sampled windows; LVS passes | the same database's wires; DRC clean in its windows; LVS passes |
+
+Power, static drop and the power-grid figures of runs 28 and 29 come with
+their whole sign-off runs; release 1.1's were 119.85 mW and 1.55% / 2.08%
+for revision A (run-25) and are not a figure of this layout.
 
 ## Tools
 
@@ -122,8 +130,8 @@ Runs 28 and 29, on the RTL of commit b7a3023:
 | | Revision A (run-28) | Revision B (run-29) | Revision C |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 only (72 Vt swaps); round 2 stopped | not built on this RTL |
-| `signoff run`, whole | not yet run at this commit | not yet run | not run |
-| Project checks | not yet run at this commit | not yet run | not run |
+| `signoff run`, whole | running at this commit: 18 checks passed, electrical failed (slew, one pin), the rest not yet ended | running at this commit: 19 checks passed, electrical failed (the same pin), the rest not yet ended | not run |
+| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
 
