@@ -194,6 +194,10 @@ Open:
   therefore counted twice in the power and in the static drop, so both are
   estimates on the safe side (the specification's section 9).
 - The lock holds no limits file of revision B, whose limits are its own.
+- `runs/signoff.csv` still holds the figures of release 1.1's layout. The
+  whole runs of runs 28 and 29 were started with `--record` and had not
+  ended when this was written, so a record check of the new layout compares
+  against stale rows until a whole run with `--record` renews them.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed once
