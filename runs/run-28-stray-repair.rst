@@ -176,6 +176,24 @@ setup and hold, not slew, so the miss reached sign-off. It is listed in
 ``signoff/pending``; an ECO that upsizes the driver or buffers the net, with
 the net routed again, is the fix, and it was not run in this session.
 
+Revision A's run then failed the rtl check:
+
+.. code-block:: text
+
+   FAIL  rtl          4 of 6 items passed, 5357 s
+         fail registers: 2528 of 13268 registers' next states differ from the RTL: u_bucket_store.macro_enable[1], ...
+         fail macros: 64 of 4518 macro inputs differ from the RTL: u_bucket_store.g_bank[3].g_lane[3].u_sram.u_macro/addr_in[0], ...
+         note: 82 registers of the RTL have no partner: u_result.unpark_state[0], u_key_store.write_count[0], u_context.r0_context_expect[6], ...
+
+The two copies of the response context that b7a3023 adds are equal at every
+edge, and synthesis merged them: the netlist holds only
+``r0_context_outstanding``, which selects both flag arrays, and the check
+finds no partner for ``r0_context_expect``. The registers and macro inputs
+behind the expected flags are then reported as different. The equivalence of
+the synthesized and final netlists passed. One copy in the RTL, which is what
+the netlist already has, is the fix, and it needs a new synthesis and layout.
+Both rtl items are listed in ``signoff/pending``.
+
 Sign-off's worst slack of each corner and mode, from the timing reports of
 both runs:
 

@@ -130,7 +130,7 @@ Runs 28 and 29, on the RTL of commit b7a3023:
 | | Revision A (run-28) | Revision B (run-29) | Revision C |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 only (72 Vt swaps); round 2 stopped | not built on this RTL |
-| `signoff run`, whole | running at this commit: 18 checks passed, electrical failed (slew, one pin), the rest not yet ended | running at this commit: 19 checks passed, electrical failed (the same pin), the rest not yet ended | not run |
+| `signoff run`, whole | running at this commit: 18 checks passed, electrical (slew, one pin) and rtl (an unpartnered register copy) failed, the rest not yet ended | running at this commit: 19 checks passed, electrical failed (the same pin), the rest not yet ended | not run |
 | Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
@@ -142,6 +142,19 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 
 Open:
 
+- The rtl check of run-28's whole sign-off run fails: 2,528 registers and
+  64 macro inputs differ from the RTL. The RTL of b7a3023 keeps two equal
+  copies of the response context for the flag reads, synthesis merged them
+  into `u_context.r0_context_outstanding`, and the check finds no partner
+  for `r0_context_expect`. The equivalence of the synthesized and final
+  netlists passed. The fix is one copy in the RTL, as the netlist has, with
+  a new synthesis and layout (`signoff/pending`).
+- One pin is over the slew limit in runs 28 and 29, 336.8 ps against 320 ps
+  at SS on `u_bucket_store/place17401/A` (net `r0_data[198]`, an INVx2 with
+  four sinks over 155 um). An ECO that upsizes or buffers the driver is the
+  fix (`signoff/pending`).
+- Revision B's second round did not complete on this layout, so revision B
+  is round 1's database (`make revb REVB_ROUNDS=1`).
 - Revision C is not yet built on the current RTL. Its ECO rounds
   (`make revc`) start from revision A's routed database, and they did not
   run on run-28's database in the time of this layout run: the stages of
