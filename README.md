@@ -130,7 +130,7 @@ Runs 28 and 29, on the RTL of commit b7a3023:
 | | Revision A (run-28) | Revision B (run-29) | Revision C |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 only (72 Vt swaps); round 2 stopped | not built on this RTL |
-| `signoff run`, whole | running at this commit: 18 checks passed, electrical (slew, one pin) and rtl (an unpartnered register copy) failed, the rest not yet ended | running at this commit: 19 checks passed, electrical failed (the same pin), the rest not yet ended | not run |
+| `signoff run`, whole | running at this commit: 18 checks passed, electrical (slew, one pin) and rtl (an unpartnered register copy) failed, the rest not yet ended | running at this commit: 19 checks passed, electrical (the same pin) and rtl (the same register copy) failed, the rest not yet ended | not run |
 | Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
