@@ -64,8 +64,7 @@ module hpe_context #(
   // ===========================================================================
 
   logic [7:0] r0_context;
-  logic [7:0] r0_context_expect;
-  logic [7:0] r0_context_outstanding;
+  logic [7:0] r0_context_flags;
   logic       r0_candidate;
 
   always_ff @(posedge clk) begin
@@ -84,14 +83,12 @@ module hpe_context #(
     r0_data      <= rsp_data;
   end
 
-  // Copies of the context that select the expected and outstanding flags,
-  // each with its own select tree. They load only with a beat, which they
-  // need alone, so that synthesis does not merge them with r0_context.
+  // A copy of the context that selects the expected and outstanding flags.
+  // It loads only with a beat, which it needs alone, so that synthesis does
+  // not merge it with r0_context.
   always_ff @(posedge clk) begin
-    if (rsp_valid) begin
-      r0_context_expect      <= rsp_context;
-      r0_context_outstanding <= rsp_context;
-    end
+    if (rsp_valid)
+      r0_context_flags <= rsp_context;
   end
 
   // ===========================================================================
@@ -139,10 +136,10 @@ module hpe_context #(
   logic entry_outstanding1;
   logic entry_overflow;
 
-  assign entry_expect0      = expect0[r0_context_expect];
-  assign entry_expect1      = expect1[r0_context_expect];
-  assign entry_outstanding0 = outstanding0[r0_context_outstanding];
-  assign entry_outstanding1 = outstanding1[r0_context_outstanding];
+  assign entry_expect0      = expect0[r0_context_flags];
+  assign entry_expect1      = expect1[r0_context_flags];
+  assign entry_outstanding0 = outstanding0[r0_context_flags];
+  assign entry_outstanding1 = outstanding1[r0_context_flags];
   assign entry_overflow     = overflow[r0_context];
 
   // The request port's transfer, registered: req_ready is a late input and
@@ -226,11 +223,11 @@ module hpe_context #(
     end else begin
       if (beat0 && expected) begin
         if (r0_candidate) begin
-          expect1[r0_context_expect]           <= 1'b0;
-          outstanding1[r0_context_outstanding] <= 1'b0;
+          expect1[r0_context_flags]      <= 1'b0;
+          outstanding1[r0_context_flags] <= 1'b0;
         end else begin
-          expect0[r0_context_expect]           <= 1'b0;
-          outstanding0[r0_context_outstanding] <= 1'b0;
+          expect0[r0_context_flags]      <= 1'b0;
+          outstanding0[r0_context_flags] <= 1'b0;
         end
       end
       if (accepted_valid) begin
