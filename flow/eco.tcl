@@ -388,6 +388,108 @@ for {set round 1} {$round <= 3} {incr round} {
 puts "eco: $registers_swapped launching registers among them"
 puts "eco: $swapped cells swapped to RVT"
 
+# =============================================================================
+# Transition repair by Vt swap
+# =============================================================================
+
+# repair_design runs on estimated wires up to global routing, and a long
+# routed net can still end above the library's 320 ps transition limit at
+# SS: run-28 reached sign-off with 336.8 ps at one pin, behind an INVx2
+# whose net r0_data[198] spans 155 um, and this session's extraction read
+# the same 336.8 ps. A net whose pins pass slew_eco_limit gets its driver
+# one Vt faster (RVT to LVT, LVT to SLVT), which keeps the footprint, the
+# pins and every wire; on run-28 that took the pin to 305.3 ps. The swap is
+# taken back if a hold path through the driver then falls under the hold
+# margin. Pins still over the limit are listed for sign-off to judge.
+set slew_eco_limit 310.0
+set slew_eco_passes 3
+proc slew_pins {} {
+  set_max_transition $::slew_eco_limit [current_design]
+  set file $::flow_build/reports/eco_slew_pins.rpt
+  report_check_types -max_slew -violators -digits 2 > $file
+  set_max_transition 320.0 [current_design]
+  set pins {}
+  set channel [open $file r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin slew]} {
+      if {[lsearch -exact -index 0 $pins $pin] < 0} {
+        lappend pins [list $pin $slew]
+      }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+proc worst_hold_through {pin} {
+  set worst 1e9
+  foreach scene {fast slow} {
+    foreach path [find_timing_paths -through $pin -path_delay min -scenes $scene \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+set slew_swaps 0
+set slew_kept {}
+for {set pass 1} {$pass <= $slew_eco_passes} {incr pass} {
+  set pins [slew_pins]
+  puts "eco: transition pass $pass, [llength $pins] pins over $slew_eco_limit ps"
+  if {![llength $pins]} {
+    break
+  }
+  set changed 0
+  foreach item $pins {
+    lassign $item pin_name slew
+    set pin [sta::find_pin $pin_name]
+    set driver ""
+    if {$pin ne "NULL" && $pin ne ""} {
+      set driver [driver_of [sta::sta_to_db_pin $pin]]
+    }
+    if {$driver eq ""} {
+      lappend slew_kept "$pin_name $slew ps: no driving cell"
+      continue
+    }
+    set cell   [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[[$driver getNet] getSigType] eq "CLOCK"} {
+      lappend slew_kept "$pin_name $slew ps: clock net [[$driver getNet] getName]"
+      continue
+    }
+    set twin   "NULL"
+    if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+      set twin [$db findMaster ${base}_ASAP7_75t_L]
+    } elseif {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+      set twin [$db findMaster ${base}_ASAP7_75t_SL]
+    }
+    if {$twin eq "NULL" || [string match ICG* $master]} {
+      lappend slew_kept "$pin_name $slew ps: driver [$cell getName] ($master) has no faster twin"
+      continue
+    }
+    set old [$cell getMaster]
+    $cell swapMaster $twin
+    set output [sta::find_pin [string map {\\ {}} [$driver getName]]]
+    set hold [worst_hold_through $output]
+    if {$hold < $hold_eco_margin} {
+      $cell swapMaster $old
+      lappend slew_kept "$pin_name $slew ps: swap of [$cell getName] taken back, hold [format %.1f $hold] ps"
+      continue
+    }
+    puts "eco: [$cell getName] $master to [$twin getName] for $pin_name at $slew ps"
+    incr slew_swaps
+    incr changed
+  }
+  if {!$changed} {
+    break
+  }
+}
+puts "eco: $slew_swaps drivers swapped for transition"
+foreach line [lsort -unique $slew_kept] {
+  puts "eco: transition over $slew_eco_limit ps kept at $line"
+}
+
 set report_stage eco
 source [file join [file dirname [info script]] report_corners.tcl]
 
