@@ -392,15 +392,10 @@ puts "eco: $swapped cells swapped to RVT"
 # Transition repair by Vt swap
 # =============================================================================
 
-# repair_design runs on estimated wires up to global routing, and a long
-# routed net can still end above the library's 320 ps transition limit at
-# SS: run-28 reached sign-off with 336.8 ps at one pin, behind an INVx2
-# whose net r0_data[198] spans 155 um, and this session's extraction read
-# the same 336.8 ps. A net whose pins pass slew_eco_limit gets its driver
-# one Vt faster (RVT to LVT, LVT to SLVT), which keeps the footprint, the
-# pins and every wire; on run-28 that took the pin to 305.3 ps. The swap is
-# taken back if a hold path through the driver then falls under the hold
-# margin. Pins still over the limit are listed for sign-off to judge.
+# repair_design sees estimated wires only, so a long routed net can still
+# pass the 320 ps limit at SS. The driver of each net with a pin over
+# slew_eco_limit goes one Vt faster, which keeps its footprint and wires, and
+# the swap is taken back if hold through the driver falls under the margin.
 set slew_eco_limit 310.0
 set slew_eco_passes 3
 proc slew_pins {} {
