@@ -1144,8 +1144,11 @@ run is selected by the plusarg ``+test=NAME``, and the runs are listed below.
 | ``test=stray``       | Stray beats of each kind in traffic, a repeated candidate between the two |
 |                      | buckets of a lookup, counter reads, a disabled table enabled again, and a |
 |                      | stray bucket for a read presented on ``req_`` but not yet accepted        |
-|                      | (candidate 0, candidate 1 and an overflow read), with the result and      |
-|                      | ``STRAY_BEATS`` checked.                                                  |
+|                      | (candidate 0, candidate 1, an overflow read, and a parked overflow read   |
+|                      | issued again on its context, which also gets a stray bucket while it is   |
+|                      | parked). The read is accepted some cycles after the stray, at the edge    |
+|                      | that samples the stray's beat 1, or at the edge that samples its beat 0.  |
+|                      | The result and ``STRAY_BEATS`` are checked.                               |
 +----------------------+---------------------------------------------------------------------------+
 | ``test=apb``         | All registers after reset and after writes, unmapped addresses, writes to |
 |                      | read-only registers, counters read in traffic.                            |

@@ -170,11 +170,13 @@ module natrolite_hpe_tb;
     bit [15:0]  tag;
   } offer_t;
 
-  // A stray is a whole bucket (two beats) or a lone second beat
+  // A stray is a whole bucket (two beats) or a lone second beat. With
+  // with_accept set, req_ready is raised for the edge that samples its beat 0.
   typedef struct {
     bit [7:0]   context_id;
     bit         candidate;
     bit         lone;
+    bit         with_accept;
     bit [511:0] data0;
     bit [511:0] data1;
   } stray_t;
@@ -196,6 +198,8 @@ module natrolite_hpe_tb;
   stray_t         strays[$];
   stray_t         stray_second;
   bit             stray_second_due;
+  bit             accept_at_stray;
+  longint         stray_beat0_sample;
   longint         count_value[8];
   bit [15:0]      next_tag;
 
@@ -781,8 +785,8 @@ module natrolite_hpe_tb;
   endfunction
 
   // A stray must not meet a read that the engine may be about to request.
-  // Under req_hold no read is accepted at the edge that samples the beat, and
-  // a candidate whose read is only attached or presented must drop it.
+  // Under req_hold a read is at most presented when the beat is sampled, or
+  // accepted at that edge for a with_accept stray, and must drop it either way.
   function automatic bit stray_safe(stray_t stray);
     lookup_record owner;
     if (stray.lone)
@@ -851,8 +855,10 @@ module natrolite_hpe_tb;
       rsp_candidate <= stray.candidate;
       rsp_data      <= stray.lone ? stray.data1 : stray.data0;
       count_beat(sample, 1'b1);
-      stray_second     = stray;
-      stray_second_due = !stray.lone;
+      stray_second       = stray;
+      stray_second_due   = !stray.lone;
+      stray_beat0_sample = sample;
+      accept_at_stray    = stray.with_accept && !stray.lone;
       return;
     end
 
@@ -900,8 +906,9 @@ module natrolite_hpe_tb;
 
   function automatic void drive_ready();
     bit ready;
-    ready = !req_hold && chance(req_ready_percent);
+    ready = accept_at_stray || (!req_hold && chance(req_ready_percent));
     req_ready <= ready;
+    accept_at_stray = 1'b0;
     ready = !result_hold && chance(result_ready_percent);
     result_ready <= ready;
     if (!ready)

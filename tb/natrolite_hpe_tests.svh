@@ -1006,6 +1006,15 @@
   localparam int UNACCEPTED_SKID       = 1;
   localparam int UNACCEPTED_CANDIDATE1 = 2;
   localparam int UNACCEPTED_OVERFLOW   = 3;
+  localparam int UNACCEPTED_REISSUED   = 4;
+
+  // Release of the held read after the stray. A beat 0 sampled at the edge
+  // that accepts its read is dropped as well, because the read is outstanding
+  // only after its acceptance and its own beat 0 comes at least 8 cycles later
+  // (Natrolite-HPE Interface, sections 6 and 9).
+  localparam int RELEASE_LATE  = 0;
+  localparam int RELEASE_BEAT1 = 1;
+  localparam int RELEASE_BEAT0 = 2;
 
   localparam bit [63:0] STRAY_POINTER = 64'hBADB_ADBA_D000_0000;
 
@@ -1022,9 +1031,97 @@
     context_id = req_context;
   endtask
 
-  task automatic stray_unaccepted(int kind, bit tight);
+  // Lets req_ take the reads ahead of this one, one edge at a time
+  task automatic step_to_presented(bit [63:0] address, output bit [7:0] context_id);
+    int waited = 0;
+    forever begin
+      @(negedge clk);
+      if (req_valid === 1'b1 && req_addr === address)
+        break;
+      if (req_valid === 1'b1) begin
+        req_hold = 1'b0;
+        @(negedge clk);
+        req_hold = 1'b1;
+      end
+      if (++waited > 2000) begin
+        fail($sformatf("read of %016h never reached req_", address));
+        finish_run();
+      end
+    end
+    wait_presented(address, context_id);
+  endtask
+
+  // The lookup's key, valid, with a pointer that no table holds
+  function automatic stray_t stray_bucket(bit [7:0] context_id, bit candidate, bit [127:0] key);
+    bucket_t bucket;
+    stray_t  stray;
+    bucket = builder.fresh_bucket(1'b0);
+    bucket = set_slot(bucket, random_range(0, 3), key, STRAY_POINTER, 1'b1);
+    stray.context_id  = context_id;
+    stray.candidate   = candidate;
+    stray.lone        = 1'b0;
+    stray.with_accept = 1'b0;
+    stray.data0       = bucket[511:0];
+    stray.data1       = bucket[1023:512];
+    return stray;
+  endfunction
+
+  // Four lookups' overflow reads fill the overflow queue while both request
+  // slots hold a lookup's reads. The target's join then finds no entry, so its
+  // context is held and its overflow read is parked in the record, to be
+  // requested again on that context (Natrolite-HPE Interface, section 9).
+  task automatic park_overflow_read(bit [127:0] key, output bit [15:0] tag,
+                                    output lookup_record record);
+    entry_t       chained[$];
+    entry_t       plain[$];
+    lookup_record blockers[$];
+    lookup_record other;
+    read_item     item;
+    bit [15:0]    other_tag;
+    bit [7:0]     held_context;
+
+    pick_unused(chained, 4, 3);
+    pick_unused(plain, 1, 2);
+    auto_deliver = 1'b0;
+    rt_max       = 8;
+    foreach (chained[i]) begin
+      other_tag = offer(chained[i].key, chained[i].table_id);
+      wait_accepted(other_tag, other);
+      blockers.push_back(other);
+    end
+    tag = offer(key, 3'd4);
+    wait_accepted(tag, record);
+    for (int k = 0; k < 2; k++) begin
+      wait_read(record, k, item);
+      foreach (blockers[i])
+        wait_read(blockers[i], k, item);
+    end
+
+    // Request register and skid entry taken by one lookup
+    req_hold  = 1'b1;
+    other_tag = offer(plain[0].key, plain[0].table_id);
+    wait_accepted(other_tag, other);
+    wait_presented(other.reads[0].address, held_context);
+    wait_cycles(4);
+
+    // Overflow queue filled, then the target's join
+    foreach (blockers[i]) begin
+      deliver(blockers[i], 0);
+      deliver(blockers[i], 1);
+    end
+    wait_directed();
+    deliver(record, 0);
+    deliver(record, 1);
+    wait_directed();
+    wait_cycles(12);
+    if (record.read_context[2] >= 0)
+      fail($sformatf("overflow read of tag %04h requested while the request slots were full",
+                     tag));
+  endtask
+
+  task automatic stray_unaccepted(int kind, int timing);
     string        name;
-    string        timing;
+    string        timing_name;
     bit [127:0]   key;
     bit [15:0]    tag;
     bit [7:0]     context_id;
@@ -1032,9 +1129,11 @@
     bit           candidate;
     bit [31:0]    beats_before;
     bit [31:0]    beats_after;
+    bit [31:0]    beats_expected;
+    int           held_read;
     longint       counted;
     lookup_record record;
-    bucket_t      bucket;
+    read_item     item;
     stray_t       stray;
 
     // Lookup on table 4, a cuckoo table
@@ -1050,26 +1149,36 @@
         name = "candidate 1 on req_";
         void'(builder.place_key(4, key, PLACE_CANDIDATE1));
       end
-      default: begin
+      UNACCEPTED_OVERFLOW: begin
         name = "overflow read on req_";
+        void'(builder.place_key(4, key, 2));
+      end
+      default: begin
+        name = "re-issued parked overflow read on req_";
         void'(builder.place_key(4, key, 2));
       end
     endcase
     builder.add_decoys(4, index0_of(builder.planned[4], key), 1, key);
+    held_read = kind == UNACCEPTED_CANDIDATE1 ? 1 : kind >= UNACCEPTED_OVERFLOW ? 2 : 0;
 
     // Stray count with the engine idle
     default_knobs();
     wait_strays_sent();
     wait_idle(10000);
     apb_read(12'h214, beats_before);
-    counted = count_value[COUNT_STRAY];
+    counted        = count_value[COUNT_STRAY];
+    beats_expected = 2;
 
     // Hold the read that the stray must not answer
-    req_hold = kind != UNACCEPTED_OVERFLOW;
+    req_hold = kind != UNACCEPTED_OVERFLOW && kind != UNACCEPTED_REISSUED;
     wait_cycles(2);
-    tag = offer(key, 3'd4);
-    wait_accepted(tag, record);
-    if (record.reads.size() != (kind == UNACCEPTED_OVERFLOW ? 3 : 2))
+    if (kind == UNACCEPTED_REISSUED)
+      park_overflow_read(key, tag, record);
+    else begin
+      tag = offer(key, 3'd4);
+      wait_accepted(tag, record);
+    end
+    if (record.reads.size() != (kind >= UNACCEPTED_OVERFLOW ? 3 : 2))
       fail($sformatf("%s: lookup %04h has %0d reads", name, tag, record.reads.size()));
     candidate = kind == UNACCEPTED_SKID || kind == UNACCEPTED_CANDIDATE1;
     case (kind)
@@ -1087,43 +1196,78 @@
           fail($sformatf("%s: candidates on contexts %0d and %0d", name, context_id,
                          held_context));
       end
-      default: begin
+      UNACCEPTED_OVERFLOW: begin
         while (record.read_context[0] < 0 || record.read_context[1] < 0)
           @(negedge clk);
         req_hold = 1'b1;
         wait_presented(record.reads[2].address, context_id);
       end
+      default: begin
+        // A bucket while the read is parked, then the read on its own context
+        strays.push_back(stray_bucket(8'(record.read_context[0]), 1'b0, key));
+        wait_strays_sent();
+        if (count_value[COUNT_STRAY] != counted + 2)
+          fail($sformatf("%s: stray bucket for parked context %0d not sent", name,
+                         record.read_context[0]));
+        if (record.read_context[2] >= 0)
+          fail($sformatf("%s: read requested before the stray for its parked context", name));
+        wait_cycles(8);
+        if (record.done)
+          fail($sformatf("%s: result of tag %04h out after the stray for its parked context",
+                         name, tag));
+        counted        = count_value[COUNT_STRAY];
+        beats_expected = 4;
+        step_to_presented(record.reads[2].address, context_id);
+        if (context_id != 8'(record.read_context[0]))
+          fail($sformatf("%s: parked read of tag %04h requested on context %0d, its candidates on %0d",
+                         name, tag, context_id, record.read_context[0]));
+        auto_deliver = 1'b1;
+      end
     endcase
 
-    // The lookup's key, valid, with a pointer that no table holds
-    bucket = builder.fresh_bucket(1'b0);
-    bucket = set_slot(bucket, random_range(0, 3), key, STRAY_POINTER, 1'b1);
-    stray.context_id = context_id;
-    stray.candidate  = candidate;
-    stray.lone       = 1'b0;
-    stray.data0      = bucket[511:0];
-    stray.data1      = bucket[1023:512];
+    stray             = stray_bucket(context_id, candidate, key);
+    stray.with_accept = timing == RELEASE_BEAT0;
     strays.push_back(stray);
     while (strays.size() > 0)
       @(negedge clk);
     if (count_value[COUNT_STRAY] != counted + 1)
       fail($sformatf("%s: stray bucket for context %0d not sent", name, context_id));
 
-    // A tight release takes the read at the edge of the stray's beat 1
-    if (!tight)
-      wait_cycles(10);
+    case (timing)
+      RELEASE_LATE: begin
+        timing_name = "late release";
+        wait_cycles(10);
+      end
+      RELEASE_BEAT1:
+        timing_name = "taken at the edge of its beat 1";
+      default: begin
+        // The bench raised req_ready for the edge of beat 0
+        timing_name = "taken at the edge of its beat 0";
+        @(negedge clk);
+        item = null;
+        foreach (in_flight[i])
+          if (in_flight[i].owner == record && in_flight[i].read_number == held_read)
+            item = in_flight[i];
+        if (item == null)
+          fail($sformatf("%s: read not taken at the edge %0d of the stray's beat 0", name,
+                         stray_beat0_sample));
+        else if (item.accepted != stray_beat0_sample)
+          fail($sformatf("%s: read taken at edge %0d, stray beat 0 sampled at edge %0d", name,
+                         item.accepted, stray_beat0_sample));
+      end
+    endcase
     req_hold = 1'b0;
 
-    // Two beats more, and the result from the real buckets
+    // The strays counted, and the result from the real buckets
     wait_idle(10000);
     wait_cycles(8);
     apb_read(12'h214, beats_after);
-    if (beats_after - beats_before != 32'd2)
-      fail($sformatf("%s: STRAY_BEATS went from %0d to %0d, expected 2 more", name, beats_before,
-                     beats_after));
-    timing = tight ? "tight" : "late";
-    $display("bench: stray bucket for the unaccepted %s, context %0d, %s release: STRAY_BEATS %0d to %0d, expected %s",
-             name, context_id, timing, beats_before, beats_after, result_text(record.expected));
+    if (beats_after - beats_before != beats_expected)
+      fail($sformatf("%s, %s: STRAY_BEATS went from %0d to %0d, expected %0d more", name,
+                     timing_name, beats_before, beats_after, beats_expected));
+    $display("bench: stray bucket for the unaccepted %s, context %0d, %s: STRAY_BEATS %0d to %0d, expected %s",
+             name, context_id, timing_name, beats_before, beats_after,
+             result_text(record.expected));
   endtask
 
   task automatic test_stray();
@@ -1196,11 +1340,11 @@
       auto_deliver = 1'b0;
     end
 
-    // Buckets for reads attached or presented but not accepted
-    for (int kind = UNACCEPTED_CANDIDATE0; kind <= UNACCEPTED_OVERFLOW; kind++) begin
-      stray_unaccepted(kind, 1'b0);
-      stray_unaccepted(kind, 1'b1);
-    end
+    // Buckets for reads attached, parked or presented but not accepted
+    for (int kind = UNACCEPTED_CANDIDATE0; kind <= UNACCEPTED_REISSUED; kind++)
+      for (int timing = RELEASE_LATE; timing <= RELEASE_BEAT0; timing++)
+        if (kind != UNACCEPTED_SKID || timing != RELEASE_BEAT0)
+          stray_unaccepted(kind, timing);
 
     // Table disabled and enabled again
     default_knobs();

@@ -183,11 +183,13 @@ Open:
   for the response port, so the round trips seen in its measured window run
   from 15 to 3,763 cycles. Its rate of 3.998 is therefore not a measurement
   at round trips under 1,000 cycles; the runs at 1,019 to 1,023 cycles are.
-- The stray cases of `test=stray` for reads that are attached or presented
-  but not accepted are directed; the random stray injector never aims at
-  such a read. A stray beat 0 sampled at the very edge at which its read is
-  accepted is not tested; the RTL drops it as a stray. Parked overflow reads
-  that are issued again have no stray case of their own.
+- The stray cases of `test=stray` for reads that are attached, parked or
+  presented but not accepted are directed; the random stray injector never
+  aims at such a read. The interface's section 9 says that a read is
+  outstanding from its acceptance, but not in so many words that a beat 0
+  sampled at the edge of the acceptance is a stray. The bench takes it as
+  one, since the read's own beat 0 comes at least 8 cycles later (section
+  6), and the RTL drops it.
 - The protocol model's stray rule (`protocol/messages.m`) leaves out a beat
   for a read that is presented but not yet accepted, and it was not run
   again, since `rumur` is not installed on this machine.
