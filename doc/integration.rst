@@ -437,8 +437,9 @@ items of section 1.
 7.2  Stray beats
 ----------------
 
-A read is outstanding from its acceptance on ``req_`` until its beat 0, and a
-bucket for a read that is presented on ``req_`` but not yet accepted is a stray.
+A read is outstanding from the edge after its acceptance on ``req_`` until its
+beat 0. A bucket for a read that is presented on ``req_`` but not yet accepted,
+or whose beat 0 is sampled at the accepting edge, is a stray.
 A beat that no outstanding read expects is handled as listed below.
 
 +--------------------------------------------+------------------------------------------------+

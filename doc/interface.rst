@@ -460,8 +460,9 @@ address or resource is listed below.
 | counts                             | no increment is lost.                                       |
 +------------------------------------+-------------------------------------------------------------+
 | beat 0 for an idle context or for  | Dropped with its beat 1, both counted in ``STRAY_BEATS``.   |
-| a candidate without an outstanding | A read is outstanding from its acceptance on ``req_`` until |
-| read                               | its beat 0.                                                 |
+| a candidate without an outstanding | A read is outstanding from the edge after its acceptance on |
+| read                               | ``req_`` until its beat 0, so a beat 0 sampled at the       |
+|                                    | accepting edge is a stray.                                  |
 +------------------------------------+-------------------------------------------------------------+
 | beat 1 that does not follow an     | Dropped and counted in ``STRAY_BEATS``.                     |
 | accepted beat 0 of the same        |                                                             |

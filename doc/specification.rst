@@ -228,8 +228,9 @@ are given in the interface document.
 A lookup to a disabled table sends no read and returns a miss with status
 ``DISABLED``. A beat for an idle context, or for a candidate that has no
 outstanding read on its context, is dropped and counted in ``STRAY_BEATS``. A
-read is outstanding from its acceptance on ``req_`` until its beat 0
-(Natrolite-HPE Interface, section 9).
+read is outstanding from the edge after its acceptance on ``req_`` until its
+beat 0, so a beat 0 sampled at the accepting edge is a stray (Natrolite-HPE
+Interface, section 9).
 
 ================================
 3  Bucket format and match rules

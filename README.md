@@ -185,11 +185,7 @@ Open:
   at round trips under 1,000 cycles; the runs at 1,019 to 1,023 cycles are.
 - The stray cases of `test=stray` for reads that are attached, parked or
   presented but not accepted are directed; the random stray injector never
-  aims at such a read. The interface's section 9 says that a read is
-  outstanding from its acceptance, but not in so many words that a beat 0
-  sampled at the edge of the acceptance is a stray. The bench takes it as
-  one, since the read's own beat 0 comes at least 8 cycles later (section
-  6), and the RTL drops it.
+  aims at such a read.
 - The protocol model's stray rule (`protocol/messages.m`) leaves out a beat
   for a read that is presented but not yet accepted, and it was not run
   again, since `rumur` is not installed on this machine.
