@@ -943,11 +943,16 @@ every property holds. The message model (``protocol/messages.m``) treats
 lookups, attaches, requests, buckets returned in any order, join outcomes,
 overflow reads on a new or a held context, parking, results, releases, a core
 reset with stale reads, the drain window and stray beats as atomic messages.
-The pipeline model (``protocol/pipeline.m``) fires one rule per ``clk`` cycle
-and chooses the inputs freely in each cycle (lookup offered, ``req_ready``,
-``result_ready``, which outstanding read is answered, join outcome). A beat 0
-can come 9 cycles after the attach while the attach write is still queued,
-and at any time once it has landed, which covers every legal round trip.
+A stray bucket can come for any context and candidate that has no accepted,
+unanswered read, which includes a read presented on ``req_`` but not yet
+accepted. The pipeline model (``protocol/pipeline.m``) fires one rule per
+``clk`` cycle and chooses the inputs freely in each cycle (lookup offered,
+``req_ready``, ``result_ready``, which outstanding read is answered or which
+stray bucket is sent, join outcome). A beat 0 can come 9 cycles after the
+attach while the attach write is still queued, and at any time once it has
+landed, which covers every legal round trip. A stray bucket can come for an
+attached read that is not yet presented, presented but not accepted, or
+accepted at the edge that samples the stray's beat 0.
 
 The properties that each model checks are listed below. Deadlock is checked in
 both, and liveness means that from every reachable state, with resets
@@ -957,15 +962,19 @@ stopped, all lookups can still be answered.
 | Model     | Properties                                                                           |
 +===========+======================================================================================+
 | messages  | One owner per context. No bucket for a context or candidate that is not waiting,     |
-|           | outside the drain window. Every bucket and record joined belongs to the same lookup  |
-|           | and hop. Every result carries its own lookup's tag, hop count and status, and every  |
-|           | lookup gets exactly one result. No queue overflows. Reservations equal the released  |
-|           | joins in flight. Liveness.                                                           |
+|           | outside the drain window. The outstanding flags equal the accepted, unanswered       |
+|           | reads, and a bucket is taken only for such a read, so every stray is dropped. Every  |
+|           | bucket and record joined belongs to the same lookup and hop. Every result carries    |
+|           | its own lookup's tag, hop count and status, and every lookup gets exactly one        |
+|           | result. No queue overflows. Reservations equal the released joins in flight.         |
+|           | Liveness.                                                                            |
 +-----------+--------------------------------------------------------------------------------------+
 | pipeline  | The flag test and update take one cycle, so two buckets on consecutive beats join    |
-|           | exactly once, and a beat 1 is taken only after its beat 0. Bucket memory writes come |
-|           | before reads in R1 order. Every join read finds its own owner's key and record, in   |
-|           | the right format and for the right hop. A park write comes before the read of the    |
+|           | exactly once, and a beat 1 is taken only after its beat 0. A beat 0 is taken only    |
+|           | for a read accepted before the edge that sampled it and not yet answered, so every   |
+|           | stray is dropped, and the outstanding flags equal those reads. Bucket memory writes  |
+|           | come before reads in R1 order. Every join read finds its own owner's key and record, |
+|           | in the right format and for the right hop. A park write comes before the read of the |
 |           | parked word, and an old owner's read before the new owner's write. The free map and  |
 |           | the allocation hint hold exactly the free contexts. Reservations, no queue overflow  |
 |           | and liveness as in the message model.                                                |
@@ -973,16 +982,17 @@ stopped, all lookups can still be answered.
 
 Both models find no error at the sizes below. The result and overflow queues
 are one entry deep, so the full-queue cases that decide holding and parking
-are reached often. The run times are on 4 threads.
+are reached often. The run times are on 4 threads of a shared machine and
+vary between runs (110 to 189 s for the message model).
 
 +-----------+---------------------------------------------+-----------+-------------+--------------+
 | Model     | Size                                        | States    | Rules fired | Time         |
 +===========+=============================================+===========+=============+==============+
-| messages  | 2 contexts, 3 tags, result, overflow and    | 2,025,354 | 12.8 M      | 68 s         |
+| messages  | 2 contexts, 3 tags, result, overflow and    | 2,020,050 | 12.8 M      | 110 s        |
 |           | lookup queues of 1, 2 joins in flight, 4    |           |             |              |
 |           | transport slots, 3 hops                     |           |             |              |
 +-----------+---------------------------------------------+-----------+-------------+--------------+
-| pipeline  | 2 contexts, result, overflow and lookup     | 502,299   | 2.78 M      | 37 s         |
+| pipeline  | 2 contexts, result, overflow and lookup     | 977,209   | 7.18 M      | 156 s        |
 |           | queues of 1, write queue 2, park queue 4, 4 |           |             |              |
 |           | transport slots, 1 hop                      |           |             |              |
 +-----------+---------------------------------------------+-----------+-------------+--------------+
@@ -994,12 +1004,14 @@ the number of overflow pointers followed, 0 to 3, or the hop limit), disabled
 tables, APB and ``presetn``. The pipeline model leaves out more than 2
 contexts, more than one hop, data contents, the request skid entry, disabled
 tables, resets, APB and the four-comparator join, whose extra stage changes
-only the cycle of the outcome. Those parts are left to the testbench.
+only the cycle of the outcome. Those parts are left to the testbench. The
+pipeline model sends stray buckets only for attached reads, because the others
+depend on no timing and the message model covers them.
 
 13.2  Decisions
 ---------------
 
-The RTL follows the rules below, which the models fixed.
+The RTL follows the rules below, which the models fixed or check.
 
 - A join releases its context at R0 only when it can reserve both a
   result-queue entry and an overflow-queue entry. Both reservations are
@@ -1017,6 +1029,9 @@ The RTL follows the rules below, which the models fixed.
   waits, or while a parked word waits to be read or is being read.
 - A disabled-table result enters the result queue last, and only into a free
   entry.
+- A read is outstanding from the edge after its acceptance on ``req_`` until
+  its beat 0 is taken, and only an outstanding read takes a beat 0. The flags
+  set at the attach decide only whether the other bucket is still to come.
 
 An attach write therefore lands at least 10 cycles before its own join read,
 and a park write always lands before the read of the parked word. The attach
@@ -1042,6 +1057,13 @@ a bench run.
 +-----------+---------------------------------+-----------------------------+------------------------+
 | P-G       | attach writes below park        | a join reads the previous   | ``test=stall``, case   |
 |           | writes, no attach block         | owner's key                 | (c)                    |
++-----------+---------------------------------+-----------------------------+------------------------+
+| M3, P-H   | beat 0 taken on the attach      | a stray bucket for a read   | ``test=stray``, the    |
+|           | flags                           | not yet accepted is stored  | unaccepted-read cases  |
+|           |                                 | as the first bucket         |                        |
++-----------+---------------------------------+-----------------------------+------------------------+
+| P-I       | outstanding flag set at the     | a stray sampled at that     | ``test=stray``, the    |
+|           | acceptance edge itself          | edge is taken               | accepting-edge cases   |
 +-----------+---------------------------------+-----------------------------+------------------------+
 
 M cases come from the message model and P cases from the pipeline model.

@@ -46,9 +46,12 @@ type
     hops : Hops;
   end;
 
+  -- expect is set at attach and outstanding at the read's acceptance on req_.
+  -- Both clear at the candidate's beat 0.
   ContextEntry : record
     state        : ContextState;
     expect       : array[Candidate] of boolean;
+    outstanding  : array[Candidate] of boolean;
     overflow     : boolean;
     tag          : Tag;
     hops         : Hops;
@@ -105,6 +108,7 @@ var
   issue_pending    : array[Candidate] of boolean;
   mode             : Mode;
   resets_enabled   : boolean;
+  stray_taken      : boolean;
 
 -- =============================================================================
 -- Functions and procedures
@@ -142,11 +146,28 @@ begin
   return exists i: 0..TRANSPORT_SLOTS - 1 do !transport[i].valid end;
 end;
 
+-- Reference: the transport engine holds an accepted read of the current owner
+function read_due(c: Context; k: Candidate) : boolean;
+begin
+  return exists i: 0..TRANSPORT_SLOTS - 1 do
+    transport[i].valid & !transport[i].stale
+    & transport[i].context = c & transport[i].candidate = k
+  end;
+end;
+
+-- R0 test of a beat 0
+function beat_taken(c: Context; k: Candidate) : boolean;
+begin
+  return mode = RUN & contexts[c].outstanding[k];
+end;
+
 procedure clear_context(c: Context);
 begin
   contexts[c].state := C_FREE;
   contexts[c].expect[0] := false;
   contexts[c].expect[1] := false;
+  contexts[c].outstanding[0] := false;
+  contexts[c].outstanding[1] := false;
   contexts[c].overflow := false;
   contexts[c].stored_valid := false;
   undefine contexts[c].tag;
@@ -192,6 +213,8 @@ begin
   contexts[c].overflow := overflow;
   contexts[c].expect[0] := true;
   contexts[c].expect[1] := !overflow;
+  contexts[c].outstanding[0] := false;
+  contexts[c].outstanding[1] := false;
   contexts[c].stored_valid := false;
   undefine contexts[c].stored;
   undefine contexts[c].status;
@@ -243,6 +266,7 @@ begin
   issue_pending[1] := false;
   mode := RUN;
   resets_enabled := true;
+  stray_taken := false;
 end;
 
 -- =============================================================================
@@ -311,6 +335,7 @@ ruleset k: Candidate do
         transport[i].candidate := k;
         transport[i].bucket.tag := contexts[c].tag;
         transport[i].bucket.hops := contexts[c].hops;
+        contexts[c].outstanding[k] := true;
         issue_pending[k] := false;
         if !issue_pending[0] & !issue_pending[1] then
           issue_valid := false;
@@ -326,66 +351,72 @@ end;
 -- Response port: test and update at R0, join start and release
 -- =============================================================================
 
+-- The beat is taken as the bucket of read (c, k)
+procedure take_bucket(c: Context; k: Candidate; b: Bucket);
+var released: boolean;
+    follow: boolean;
+    placed: boolean;
+begin
+  assert contexts[c].state = C_WAIT & contexts[c].expect[k] "unexpected bucket";
+  contexts[c].expect[k] := false;
+  contexts[c].outstanding[k] := false;
+
+  if !contexts[c].overflow & contexts[c].expect[1 - k] then
+    -- First bucket of two is stored
+    contexts[c].stored_valid := true;
+    contexts[c].stored := b;
+  else
+    -- Data: both buckets and the record belong to the same lookup and hop
+    assert b.tag = contexts[c].tag & b.hops = contexts[c].hops "bucket of another lookup";
+    if !contexts[c].overflow then
+      assert contexts[c].stored_valid "join without a stored bucket";
+      assert contexts[c].stored.tag = contexts[c].tag & contexts[c].stored.hops = 0 "stored bucket of another lookup";
+    end;
+    follow := b.hops < lookups[b.tag].follows;
+
+    -- Release early only with both a result and an overflow entry reserved
+    released := result_space() & overflow_space();
+    placed := false;
+    for j: 0..JOIN_SLOTS - 1 do
+      if !placed & !joins[j].valid then
+        placed := true;
+        joins[j].valid := true;
+        joins[j].released := released;
+        joins[j].context := c;
+        joins[j].tag := contexts[c].tag;
+        joins[j].hops := contexts[c].hops;
+        joins[j].follow := follow;
+        if released then
+          result_reserved := result_reserved + 1;
+          overflow_reserved := overflow_reserved + 1;
+          clear_context(c);
+        else
+          contexts[c].state := C_JOIN;
+          contexts[c].stored_valid := false;
+          undefine contexts[c].stored;
+        end;
+      end;
+    end;
+  end;
+end;
+
 ruleset i: 0..TRANSPORT_SLOTS - 1 do
   rule "bucket returned"
     transport[i].valid & join_slot_free()
   ==>
   var c: Context;
       k: Candidate;
-      b: Bucket;
-      released: boolean;
-      follow: boolean;
-      placed: boolean;
   begin
     c := transport[i].context;
     k := transport[i].candidate;
-    b := transport[i].bucket;
 
     if mode = DRAIN then
       -- Dropped and counted as a drain beat
       assert transport[i].stale "fresh bucket in the drain window";
     else
       assert !transport[i].stale "stale bucket after the drain window";
-      assert contexts[c].state = C_WAIT & contexts[c].expect[k] "unexpected bucket";
-      contexts[c].expect[k] := false;
-
-      if !contexts[c].overflow & contexts[c].expect[1 - k] then
-        -- First bucket of two is stored
-        contexts[c].stored_valid := true;
-        contexts[c].stored := b;
-      else
-        -- Data: both buckets and the record belong to the same lookup and hop
-        assert b.tag = contexts[c].tag & b.hops = contexts[c].hops "bucket of another lookup";
-        if !contexts[c].overflow then
-          assert contexts[c].stored_valid "join without a stored bucket";
-          assert contexts[c].stored.tag = contexts[c].tag & contexts[c].stored.hops = 0 "stored bucket of another lookup";
-        end;
-        follow := b.hops < lookups[b.tag].follows;
-
-        -- Release early only with both a result and an overflow entry reserved
-        released := result_space() & overflow_space();
-        placed := false;
-        for j: 0..JOIN_SLOTS - 1 do
-          if !placed & !joins[j].valid then
-            placed := true;
-            joins[j].valid := true;
-            joins[j].released := released;
-            joins[j].context := c;
-            joins[j].tag := contexts[c].tag;
-            joins[j].hops := contexts[c].hops;
-            joins[j].follow := follow;
-            if released then
-              result_reserved := result_reserved + 1;
-              overflow_reserved := overflow_reserved + 1;
-              clear_context(c);
-            else
-              contexts[c].state := C_JOIN;
-              contexts[c].stored_valid := false;
-              undefine contexts[c].stored;
-            end;
-          end;
-        end;
-      end;
+      assert beat_taken(c, k) "bucket of an accepted read dropped";
+      take_bucket(c, k, transport[i].bucket);
     end;
 
     transport[i].valid := false;
@@ -396,13 +427,24 @@ ruleset i: 0..TRANSPORT_SLOTS - 1 do
   end;
 end;
 
--- A beat for an idle context or an unrequested candidate is dropped and counted
+-- A stray can name any context and candidate without an accepted, unanswered
+-- read: an idle or held context, a read that is attached or presented but not
+-- accepted, an overflow read's candidate 1, a read already answered, and any
+-- beat in the drain window. It must be dropped and counted. A stray that is
+-- taken carries its read's own lookup and hop, so that only stray_taken and
+-- not the data check can catch it.
 ruleset c: Context; k: Candidate do
   rule "stray bucket"
-    mode = RUN & !(contexts[c].state = C_WAIT & contexts[c].expect[k])
-    & !(issue_valid & issue_context = c & issue_pending[k])
+    !read_due(c, k) & join_slot_free()
   ==>
+  var b: Bucket;
   begin
+    if beat_taken(c, k) then
+      stray_taken := true;
+      b.tag := contexts[c].tag;
+      b.hops := contexts[c].hops;
+      take_bucket(c, k, b);
+    end;
   end;
 end;
 
@@ -616,6 +658,16 @@ invariant "reads only for owned contexts"
       (contexts[transport[i].context].state = C_WAIT
        & contexts[transport[i].context].expect[transport[i].candidate])
   end;
+
+invariant "outstanding flags are exactly the accepted, unanswered reads"
+  forall c: Context do
+    forall k: Candidate do
+      contexts[c].outstanding[k] = read_due(c, k)
+    end
+  end;
+
+invariant "a bucket is taken only for an accepted, unanswered read"
+  !stray_taken;
 
 liveness "every lookup answered"
   !resets_enabled & mode = RUN

@@ -26,6 +26,7 @@ type
   Hops       : 0..MAX_HOPS;
   Age        : 0..EARLIEST_BEAT;
   Slot       : 0..TRANSPORT_SLOTS - 1;
+  Stray      : TRANSPORT_SLOTS + 1..TRANSPORT_SLOTS + 2 * CONTEXTS;
   ContextMap : array[Context] of boolean;
   Format     : enum { F_LOOKUP, F_OVERFLOW, F_RESULT };
   Access     : enum { A_JOIN_READ, A_LOOKUP_WRITE, A_PARK_WRITE, A_UNPARK_READ };
@@ -33,16 +34,21 @@ type
   Phase      : enum { P_FREE, P_WAIT, P_JOIN, P_PARKED_RESULT, P_PARKED_OVERFLOW };
   Unpark     : enum { U_IDLE, U_WAIT, U_READ, U_READY };
 
+  -- stray marks a beat that answers no accepted read, for the checks only
   Beat : record
     valid     : boolean;
     last      : boolean;
     context   : Context;
     candidate : Candidate;
+    stray     : boolean;
   end;
 
+  -- expect is set at attach, outstanding one edge after the read's
+  -- acceptance on req_. Both clear at the candidate's beat 0.
   Flags : record
-    expect   : array[Candidate] of boolean;
-    overflow : boolean;
+    expect      : array[Candidate] of boolean;
+    outstanding : array[Candidate] of boolean;
+    overflow    : boolean;
   end;
 
   -- Reference state of each context, used by the checks only
@@ -136,6 +142,7 @@ var
   -- Response register and context table (hpe_context)
   r0                : Beat;
   beat0_accepted    : Beat;
+  accepted          : Request;
   beat0_join        : boolean;
   flags             : array[Context] of Flags;
 
@@ -179,6 +186,7 @@ var
   -- Reference state
   shadow            : array[Context] of Shadow;
   in_flight         : 0..MAX_IN_FLIGHT;
+  stray_taken       : boolean;
 
 -- =============================================================================
 -- Functions and procedures
@@ -187,6 +195,24 @@ var
 function eligible(c: Context) : boolean;
 begin
   return shadow[c].written | shadow[c].age = EARLIEST_BEAT;
+end;
+
+function read_due(c: Context; k: Candidate) : boolean;
+begin
+  return exists s: Slot do
+    transport[s].valid & transport[s].context = c & transport[s].candidate = k
+  end;
+end;
+
+-- Values of pick above TRANSPORT_SLOTS send a stray bucket, two per context
+function stray_context(pick: Stray) : Context;
+begin
+  return (pick - TRANSPORT_SLOTS - 1) / 2;
+end;
+
+function stray_candidate(pick: Stray) : Candidate;
+begin
+  return (pick - TRANSPORT_SLOTS - 1) % 2;
 end;
 
 function first_pending_result() : Context;
@@ -249,12 +275,19 @@ begin
   undefine next_beat.last;
   undefine next_beat.context;
   undefine next_beat.candidate;
+  undefine next_beat.stray;
   r0 := next_beat;
   beat0_accepted := next_beat;
   undefine beat0_join;
+  accepted.valid := false;
+  undefine accepted.context;
+  undefine accepted.candidate;
+  stray_taken := false;
   for c: Context do
     flags[c].expect[0] := false;
     flags[c].expect[1] := false;
+    flags[c].outstanding[0] := false;
+    flags[c].outstanding[1] := false;
     flags[c].overflow := false;
     shadow[c].phase := P_FREE;
     shadow[c].generation := 0;
@@ -321,8 +354,13 @@ end;
 -- One clock cycle
 -- =============================================================================
 
+-- A stray bucket is sent only for an attached candidate whose read the
+-- transport engine does not hold: the read is not yet presented, presented on
+-- req_ but not accepted, or accepted at the edge that samples the stray.
+-- Strays for idle, held or answered reads depend on no timing and are left to
+-- the message model, which keeps this model under five minutes.
 ruleset offer: boolean; req_ready: boolean; result_ready: boolean;
-        pick: 0..TRANSPORT_SLOTS; follow: boolean do
+        pick: 0..TRANSPORT_SLOTS + 2 * CONTEXTS; follow: boolean do
 rule "clock"
   (offer -> lookup_count < LOOKUP_DEPTH)
   & (req_ready -> request.valid)
@@ -330,10 +368,14 @@ rule "clock"
   & (follow -> (join_stage[4].valid & join_stage[4].hops < MAX_HOPS))
   & (pick < TRANSPORT_SLOTS ->
        (!next_beat.valid & transport[pick].valid & eligible(transport[pick].context)))
+  & (pick > TRANSPORT_SLOTS ->
+       (!next_beat.valid & flags[stray_context(pick)].expect[stray_candidate(pick)]
+        & !read_due(stray_context(pick), stray_candidate(pick))))
 ==>
 var
   rsp              : Beat;
   beat1_next       : Beat;
+  accepted_next    : Request;
   start            : boolean;
   start_overflow   : boolean;
   store            : boolean;
@@ -385,6 +427,7 @@ begin
   undefine rsp.last;
   undefine rsp.context;
   undefine rsp.candidate;
+  undefine rsp.stray;
   beat1_next := rsp;
   if next_beat.valid then
     rsp := next_beat;
@@ -393,14 +436,27 @@ begin
     rsp.last := false;
     rsp.context := transport[pick].context;
     rsp.candidate := transport[pick].candidate;
+    rsp.stray := false;
     beat1_next := rsp;
     beat1_next.last := true;
     transport[pick].valid := false;
     undefine transport[pick].context;
     undefine transport[pick].candidate;
+  elsif pick > TRANSPORT_SLOTS then
+    rsp.valid := true;
+    rsp.last := false;
+    rsp.context := stray_context(pick);
+    rsp.candidate := stray_candidate(pick);
+    rsp.stray := true;
+    beat1_next := rsp;
+    beat1_next.last := true;
   end;
 
+  accepted_next.valid := false;
+  undefine accepted_next.context;
+  undefine accepted_next.candidate;
   if request.valid & req_ready then
+    accepted_next := request;
     taken := false;
     for s: Slot do
       if !taken & !transport[s].valid then
@@ -437,9 +493,13 @@ begin
   if r0.valid & !r0.last then
     c := r0.context;
     k := r0.candidate;
-    if flags[c].expect[k] then
+    if flags[c].outstanding[k] then
       assert shadow[c].phase = P_WAIT "flags set for a context that waits for nothing";
+      if r0.stray then
+        stray_taken := true;
+      end;
       flags[c].expect[k] := false;
+      flags[c].outstanding[k] := false;
       if flags[c].overflow then
         start := true;
         start_overflow := true;
@@ -497,7 +557,13 @@ begin
     undefine beat0_accepted.last;
     undefine beat0_accepted.context;
     undefine beat0_accepted.candidate;
+    undefine beat0_accepted.stray;
     undefine beat0_join;
+  end;
+
+  -- A read accepted at the last edge is outstanding from the end of this cycle
+  if accepted.valid then
+    flags[accepted.context].outstanding[accepted.candidate] := true;
   end;
 
   -- ===========================================================================
@@ -766,6 +832,8 @@ begin
     request.candidate := 0;
     flags[c].expect[0] := true;
     flags[c].expect[1] := false;
+    flags[c].outstanding[0] := false;
+    flags[c].outstanding[1] := false;
     flags[c].overflow := true;
     shadow[c].phase := P_WAIT;
     issue_unpark.state := U_IDLE;
@@ -797,6 +865,8 @@ begin
     end;
     flags[c].expect[0] := true;
     flags[c].expect[1] := !internal;
+    flags[c].outstanding[0] := false;
+    flags[c].outstanding[1] := false;
     flags[c].overflow := internal;
     shadow[c].phase := P_WAIT;
     shadow[c].generation := 1 - shadow[c].generation;
@@ -842,6 +912,7 @@ begin
 
   r0 := rsp;
   next_beat := beat1_next;
+  accepted := accepted_next;
   for x: Context do
     if !shadow[x].written & shadow[x].age < EARLIEST_BEAT then
       shadow[x].age := shadow[x].age + 1;
@@ -878,6 +949,18 @@ invariant "reservations cover released joins"
     + (join_stage[3].valid & join_stage[3].released ? 1 : 0)
     + (join_stage[4].valid & join_stage[4].released ? 1 : 0)
     + (result_unpark.state != U_IDLE ? 1 : 0);
+
+invariant "outstanding flags are exactly the accepted, unanswered reads"
+  forall c: Context do
+    forall k: Candidate do
+      flags[c].outstanding[k]
+        = ((read_due(c, k) & !(accepted.valid & accepted.context = c & accepted.candidate = k))
+           | (r0.valid & !r0.last & !r0.stray & r0.context = c & r0.candidate = k))
+    end
+  end;
+
+invariant "a beat is taken only for an accepted, unanswered read"
+  !stray_taken;
 
 liveness "every lookup answered"
   in_flight = 0 & lookup_count = 0;

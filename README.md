@@ -185,10 +185,9 @@ Open:
   at round trips under 1,000 cycles; the runs at 1,019 to 1,023 cycles are.
 - The stray cases of `test=stray` for reads that are attached, parked or
   presented but not accepted are directed; the random stray injector never
-  aims at such a read.
-- The protocol model's stray rule (`protocol/messages.m`) leaves out a beat
-  for a read that is presented but not yet accepted, and it was not run
-  again, since `rumur` is not installed on this machine.
+  aims at such a read. The parked cases check at the ports that the read is
+  issued again on its own context. The pipeline model sends strays only for
+  attached reads, and neither protocol model sends a lone beat 1.
 - The DRC deck samples 160 of the die's 800 windows in each run, and the
   rest are unchecked.
 - The timing models of release 1.1 were optimistic against flat timing, by
