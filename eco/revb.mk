@@ -3,7 +3,10 @@
 # Revision B timing ECO rounds on revision A's database
 # =============================================================================
 
-REVB_ROUNDS  = 1 2
+# Round 2 resizes cells and routes their nets again, which reruns the
+# router's passes over the whole die. It is needed only where round 1 leaves
+# setup endpoints under the round's margin: REVB_ROUNDS="1 2".
+REVB_ROUNDS ?= 1
 REVB_SCRIPTS = $(HPE_ROOT)/eco/revb_round.tcl $(HPE_ROOT)/eco/revb_finish.tcl \
                $(HPE_ROOT)/eco/natrolite_hpe_revb.flow.sdc $(HPE_ROOT)/flow/stream_gds.py \
                $(HPE_ROOT)/flow/setup.tcl $(HPE_ROOT)/flow/report_corners.tcl $(HPE_ROOT)/flow/report_timing.tcl \
