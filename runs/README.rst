@@ -61,6 +61,10 @@ run-28  b7a3023     placed     +6.9          0.0           n/a     n/a       n/a
 run-28  b7a3023     global     +13.0         0.0           +9.2    0         n/a    11,486.9 (83,013 cells)
 run-28  b7a3023     ECO        +23.3         0.0           +2.3    n/a       0      11,711.5 (83,013 cells)
 run-29  b7a3023     ECO        +2.8          0.0           +2.3    n/a       0      11,711.5 (83,013 cells)
+run-30  6e37e80     placed     -5.3          -0.091        n/a     n/a       n/a    10,790.5 (78,137 cells)
+run-30  6e37e80     global     +36.0         0.0           +10.0   0         n/a    11,534.7 (83,285 cells)
+run-30  6e37e80     ECO        +25.4         0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
+run-31  6e37e80     ECO        +8.5          0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -134,3 +138,11 @@ ECO; its cell count leaves out fill, taps and decap, as the project's
 layout check counts them. Sign-off's rows follow its whole runs. Run-29 is
 revision B's first round on run-28's database, timed at 888.9 ps; its second
 round was stopped before it ended (same record, section "Revision B").
+
+Note 12: run-30 lays out the RTL of commit 6e37e80, which keeps one copy of
+the response context for both flag reads, with the routed ECO's transition
+step of commit 8974fec (record "Runs 30 and 31: one response-context copy
+and transition repair"). Its ECO row's hold is the flow's, at a scan input
+against the flow's own 25 ps port margin; against the port budget that
+sign-off reads the endpoint has about +14.6 ps. Run-31 is revision B's first
+round on run-30's database, timed at 888.9 ps.

@@ -1,0 +1,129 @@
+..
+   =============================================================================
+   run-30-context-copy.rst
+   One response-context copy and routed transition repair
+   =============================================================================
+
+###################################################################
+Runs 30 and 31: one response-context copy and transition repair
+###################################################################
+
+Cause and fix
+=============
+
+Runs 28 and 29 failed two sign-off checks. The rtl check found 2,528
+registers and 64 macro inputs different from the RTL, because the RTL of
+commit b7a3023 kept two equal copies of the response context for the flag
+reads, and synthesis merged them into one register, so the check found no
+partner for the second. The electrical check found one pin at 336.8 ps
+against the 320 ps transition limit at SS, at the far end of net
+``r0_data[198]``, which an INVx2 drives over 155 um. The flow repairs
+transition only on estimated wires, up to global routing.
+
+Commit 6e37e80 keeps one copy, ``u_context.r0_context_flags``, which selects
+both the expected and the outstanding flags, as the netlist of run-28 already
+did. Commit 8974fec adds a transition step to the routed ECO: the driver of
+each net with a pin over 310 ps at SS, on the extracted wires, is swapped to
+its faster Vt twin, which keeps its footprint, pins and wires, and the swap
+is taken back if hold through the driver falls under its margin. On run-28's
+database the step swapped that INVx2 to SLVT and the pin went to 305.3 ps:
+
+.. code-block:: text
+
+   eco: transition pass 1, 1 pins over 310.0 ps
+   eco: u_context/_10679_ INVx2_ASAP7_75t_L to INVx2_ASAP7_75t_SL for u_bucket_store/place17401/A at 336.82 ps
+   eco: transition pass 2, 0 pins over 310.0 ps
+
+The case that the stray bucket repair added to the bench, and the rest of the
+bench, pass on 6e37e80 with eight and with four slot comparators.
+
+The run
+=======
+
+Every stage of revision A ran anew from the RTL of commit 6e37e80 on 8
+threads (``make final``), in a second checkout on a build folder of its own,
+with the ECO change of commit 8974fec and its comment shortened in 7ce2276
+before the ECO stage started. Run-30 is revision A and run-31 is revision B's
+first round on run-30's database (``make revb REVB_ROUNDS=1``).
+
+.. code-block:: text
+
+   synth: done in 221 s
+   floorplan: done in 19 s
+   power: done in 17 s
+   scan: done in 17 s
+   global_place: done in 452 s
+   place: done in 148 s
+   scan_stitch: done in 124 s
+   cts: done in 5511 s
+   global_route: done in 2534 s
+   route: done in 7879 s
+   eco: done in 514 s
+   final: done in 466 s
+
+Revision A took 4 h 58 min to GDS. The stage after the tree spent most of
+its 92 minutes in setup repair with its 40 ps margin, and the router needed
+eight passes (27,327, 3,718, 2,419, 90, 8, 7, 7 and 0 markers). Synthesis gave
+77,734 cells against 77,601 for b7a3023, and placement ended at -5.3 ps
+(57 endpoints) against +6.9 ps. The stages after placement recovered it:
+
+.. code-block:: text
+
+   corners (cts): setup SS 11.1 / 0.0 ps, hold FF 9.7 / 0.0 ps, hold SS 10.1 ps, lead FF 71.4 ps, 90784 cells, 52.2% utilization, 2864 hold cells (0 at macros)
+   corners (global_route_repaired): setup SS 36.0 / 0.0 ps, hold FF 10.0 / 0.0 ps, hold SS 10.0 ps, lead FF 78.6 ps, 90986 cells, 52.2% utilization, 2989 hold cells (0 at macros)
+   corners (routed): setup SS 32.9 / 0.0 ps, hold FF -17.6 / -121.3 ps, hold SS 0.3 ps, lead FF 72.9 ps, ...
+   corners (eco): setup SS 25.4 / 0.0 ps, hold FF -10.6 / -10.6 ps, hold SS 9.5 ps, lead FF 75.4 ps, 90986 cells, 52.2% utilization, 2989 hold cells (0 at macros)
+
+Global routing left no overflow on any layer. In the routed ECO the skew
+passes took the register spread at SS from 46.3 to 28.6 ps with 91 clock
+buffers, hold repair swapped 34 cells to RVT, and no pin was over the
+transition step's 310 ps, so the step swapped nothing. The one hold endpoint
+left in the flow's timing is the scan input ``u_addr/l3_index1[13]/SI`` from
+port ``scan_in[5]``, at -10.4 ps at FF through two RVT buffers. The flow asks
+the input ports for 25 ps more hold than their budgets, so that endpoint
+stands at about +14.6 ps against the budget that sign-off reads.
+
+Run-30's routed layout:
+
+.. image:: images/run30_routed.png
+   :width: 50%
+
+Revision B
+==========
+
+Revision B's first round swapped 124 cells to SLVT in one pass on run-30's
+database, timed at 888.9 ps, and its second pass found no setup endpoint
+under the round's 3 ps margin:
+
+.. code-block:: text
+
+   corners (revb_round1_start): setup SS -10.6 / -146.5 ps, hold FF -10.4 / -10.4 ps, hold SS 9.5 ps, lead FF 75.4 ps, ...
+   revb: round 1 pass 1, 85 setup endpoints under 3.0 ps at SS
+   revb: round 1 pass 1, 124 cells swapped to SLVT
+   revb: round 1 pass 2, 0 setup endpoints under 3.0 ps at SS
+   corners (revb_round1): setup SS 8.5 / 0.0 ps, hold FF -10.4 / -10.4 ps, hold SS 9.5 ps, lead FF 75.4 ps, 90986 cells, 52.2% utilization, 2989 hold cells (0 at macros)
+
+Round 2, which resizes cells and routes their nets again, therefore had
+nothing to do, and ``make revb`` now builds round 1 alone unless
+``REVB_ROUNDS="1 2"`` is given. The round took 12 minutes. Revision B after
+round 1:
+
+.. image:: images/run31_revb_layout.png
+   :width: 50%
+
+Whole sign-off runs
+===================
+
+The whole sign-off runs of revisions A and B started with
+``SIGNOFF_FLAGS=--record`` on 7 threads each, revision A's when run-30's GDS
+was written at 23:19 UTC and revision B's when its round ended at 23:31 UTC,
+with the project's checks of both revisions beside them. They had not ended
+at this commit.
+
+What was not run
+================
+
+- Revision C's rounds and sign-off run, on this RTL.
+- The hand-off views, their read-back and the model comparison of runs 30
+  and 31 (``make views``, ``views-check``, ``views-compare``).
+- ``make release``.

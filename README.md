@@ -17,7 +17,7 @@ slot. It is one flat block, `natrolite_hpe`, in the ASAP7 PDK at 1.08 GHz
 `fakeram7_64x256` bucket macros and two `fakeram_256x128` key and record
 macros.
 
-<img src="runs/images/run28_routed.png" width="260" alt="routed layout">
+<img src="runs/images/run30_routed.png" width="260" alt="routed layout">
 
 Revision B runs the same block at 1.125 GHz. It is a timing ECO on revision
 A's routed database (`eco/`), with the RTL, netlist function, outline, pins,
@@ -26,15 +26,18 @@ configuration, `signoff/natrolite_hpe_revb.toml`. Revision C is the 1.2 GHz
 grade, made the same way on the same database (`eco/revc.mk`,
 `signoff/natrolite_hpe_revc.toml`).
 
-The current layout is runs 28 and 29 (record "Runs 28 and 29: the
-outstanding-read repair laid out"), built anew from the RTL of commit
-b7a3023 by the flow in the tree. Every ECO script in the tree is part of
-the build of some revision, so no script of an earlier layout is left
-outside it. The RTL, frozen at commit 0e27259,
-changed at commits 8efc993 and b7a3023 for a failing test: a bucket for a
-read that was presented on `req_` but not yet accepted was taken as that
-read's response, and a read is now outstanding only from its acceptance
-(the interface's section 9). In sign-off's timing, revision A of run-28 meets setup by 23.3 ps at SS and hold by 2.3 ps at FF, and revision B's first round (run-29) meets 1.125 GHz by 2.8 ps at SS. One pin is over the slew limit in both.
+The current layout is runs 30 and 31 (record "Runs 30 and 31: one
+response-context copy and transition repair"), built anew from the RTL of
+commit 6e37e80 by the flow in the tree. Every ECO script in the tree is part
+of the build of some revision, so no script of an earlier layout is left
+outside it. The RTL, frozen at commit 0e27259, changed at commits 8efc993
+and b7a3023 for a failing test: a bucket for a read that was presented on
+`req_` but not yet accepted was taken as that read's response, and a read is
+now outstanding only from the edge after its acceptance (the interface's
+section 9). Commit 6e37e80 keeps one copy of the response context for both
+flag reads, which is what synthesis made of b7a3023's two. In the flow's
+timing, revision A of run-30 meets setup by 25.4 ps at SS, and revision B's
+first round (run-31) meets 1.125 GHz by 8.5 ps at SS.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -57,27 +60,27 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 ## Targets and results
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
-routed database at the slow (SS), typical (TT) and fast (FF) corners.
-Setup and hold are sign-off's own timing reports of runs 28 and 29; the
-whole runs had not given their verdicts at this commit (Status below).
+routed database at the slow (SS), typical (TT) and fast (FF) corners, in the
+flow's own timing of the final database until the whole sign-off runs of
+runs 30 and 31 give theirs (Status below).
 
-| Target | Specification | Revision A (1.08 GHz, run-28) | Revision B (1.125 GHz, run-29) |
+| Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) |
 |---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +23.3 ps at SS, +171.9 at TT, +220.1 at FF; shift +4584.2 at SS | +2.8 ps at SS, +153.9 at TT, +202.0 at FF; shift +4585.2 at SS |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +13.5 ps at SS, +7.7 at TT, +2.3 at FF | +13.5 ps at SS, +7.7 at TT, +2.3 at FF |
-| Slew | 320 ps at SS (Liberty) | one pin at 336.8 ps, open | the same pin, open |
-| Register skew | 30 ps at SS (plan) | 15.4 ps at SS, both modes (project clock check) | 15.4 ps at SS (tree unchanged) |
-| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 84.4 ps or more, 0 hold cells at macro inputs | 84.4 ps or more, 0 hold cells at macro inputs |
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS (flow) | +8.5 ps at SS (flow) |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS (flow); at FF the flow's worst is -10.4 ps at a scan input against its own 25 ps port margin, about +14.6 ps against the port budget | the same |
+| Slew | 320 ps at SS (Liberty) | no pin over 310 ps in the routed ECO's extraction | the same wires, drivers only faster |
+| Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) |
+| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 |
 | Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same |
-| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items, coverage and mutants pass | the same |
-| Cells | about 50,000 planned | 83,013 placed standard cells without fill, taps and decap (77,601 after synthesis) | 72 cells swapped to SLVT (0.09%), at most 4% |
-| SLVT share | at most 25% (plan: 15%) | 2.0% | 2.1% |
-| Utilization | 52% on the routed design | 52.1% (project layout check) | 52.1% |
+| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same |
+| Cells | about 50,000 planned | 83,285 placed standard cells without fill, taps and decap (77,734 after synthesis) | 124 cells swapped to SLVT (0.15%), at most 4% |
+| SLVT share | at most 25% (plan: 15%) | 0.8% | 0.9% |
+| Utilization | 52% on the routed design | 52.2% (project layout check) | 52.2% |
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
-| Routing | no DRC marker, signals on M7 and below | 0 router markers; DRC deck clean in its sampled windows; LVS passes | the same database's wires; DRC clean in its windows; LVS passes |
+| Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires |
 
-Power, static drop and the power-grid figures of runs 28 and 29 come with
+Power, static drop and the power-grid figures of runs 30 and 31 come with
 their whole sign-off runs; release 1.1's were 119.85 mW and 1.55% / 2.08%
 for revision A (run-25) and are not a figure of this layout.
 
@@ -115,23 +118,23 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make signoff-record` | a whole sign-off run that renews `runs/signoff.csv` |
 
 `build/` may be a link to a cache folder. Stages rebuild when the content of
-their inputs changes. Revision A of run-28 took 4 h 14 min to GDS on 8
-threads, most of it in the setup repair after the tree (68 minutes for the
-stage) and in detailed routing (2 h 7 min, seven passes, up to 36 GB), and
-revision B's first round 11 minutes; its second round was stopped after 38 minutes in the router's incremental pass over the whole die (record of runs 28 and 29). In release 1.1 revision C's rounds took
-about 85 minutes and a whole sign-off run about an hour. Two whole runs side
-by side held up to 36 GB; three ran out of memory, so `make signoff` and
-`make release` run them in waves.
+their inputs changes. Revision A of run-30 took 4 h 58 min to GDS on 8
+threads, most of it in the setup repair after the tree (92 minutes for the
+stage) and in detailed routing (2 h 2 min, eight passes, up to 37 GB), and
+revision B's round 12 minutes (record of runs 30 and 31). In release 1.1
+revision C's rounds took about 85 minutes and a whole sign-off run about an
+hour. Two whole runs side by side held up to 36 GB; three ran out of memory,
+so `make signoff` and `make release` run them in waves.
 
 ## Status
 
-Runs 28 and 29, on the RTL of commit b7a3023:
+Runs 30 and 31, on the RTL of commit 6e37e80:
 
-| | Revision A (run-28) | Revision B (run-29) | Revision C |
+| | Revision A (run-30) | Revision B (run-31) | Revision C |
 |---|---|---|---|
-| Layout | routed, 0 router markers | round 1 only (72 Vt swaps); round 2 stopped | not built on this RTL |
-| `signoff run`, whole | running at this commit: 18 checks passed, electrical (slew, one pin) and rtl (an unpartnered register copy) failed, the rest not yet ended | running at this commit: 19 checks passed, electrical (the same pin) and rtl (the same register copy) failed, the rest not yet ended | not run |
-| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
+| Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | not built on this RTL |
+| `signoff run`, whole | running at this commit | running at this commit | not run |
+| Project checks and fault cases | running at this commit | running at this commit | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
 
@@ -142,27 +145,21 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 
 Open:
 
-- The rtl check of run-28's whole sign-off run fails: 2,528 registers and
-  64 macro inputs differ from the RTL. The RTL of b7a3023 keeps two equal
-  copies of the response context for the flag reads, synthesis merged them
-  into `u_context.r0_context_outstanding`, and the check finds no partner
-  for `r0_context_expect`. The equivalence of the synthesized and final
-  netlists passed. The fix is one copy in the RTL, as the netlist has, with
-  a new synthesis and layout (`signoff/pending`).
-- One pin is over the slew limit in runs 28 and 29, 336.8 ps against 320 ps
-  at SS on `u_bucket_store/place17401/A` (net `r0_data[198]`, an INVx2 with
-  four sinks over 155 um). An ECO that upsizes or buffers the driver is the
-  fix (`signoff/pending`).
-- Revision B's second round did not complete on this layout, so revision B
-  is round 1's database (`make revb REVB_ROUNDS=1`).
-- Revision C is not yet built on the current RTL. Its ECO rounds
-  (`make revc`) start from revision A's routed database, and they did not
-  run on run-28's database in the time of this layout run: the stages of
-  revision A alone took 4 h 14 min, against 95 minutes in release 1.1. Revision C of release 1.1 (run-27)
-  has the stray-bucket defect and is superseded.
+- The whole sign-off runs of runs 30 and 31 had not ended at this commit.
+  The rtl and electrical items that failed in runs 28 and 29 are off the
+  pending list, since the RTL now holds the one context copy that the
+  netlist has and the routed ECO repairs transition on routed wires.
+- Revision C is not built on the current RTL. Its ECO rounds (`make revc`)
+  start from revision A's routed database, and they did not run on run-30's
+  database in the time of this layout run: the stages of revision A alone
+  took 4 h 58 min, against 95 minutes in release 1.1. Revision C of release
+  1.1 (run-27) has the stray-bucket defect and is superseded.
 - The hand-off views (`make views`, `views-check`, `views-compare`) were not
-  written again for runs 28 and 29, so `build/views/` and the view figures of
-  the integration notes are still those of release 1.1's layout.
+  written for runs 30 and 31, so the view figures of the integration notes
+  are still those of release 1.1's layout.
+- Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
+  run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
+  Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
 - The lookup rate at round trips of 1,020 cycles with every read waiting
   and 1,021 with the first read one cycle early, 4.004 against 4.0, in
   every revision (`signoff/pending`). A release and attach in one cycle
@@ -178,7 +175,7 @@ Open:
   on start-state differences at the request address in cycle 0, while the
   same netlists passed on 7 and 10 threads. The Makefile pins the passing
   counts (7 for revisions A and B, 10 for C); the command is not changed.
-  Runs 28 and 29 ran on the same counts.
+  Runs 30 and 31 ran on the same counts.
 - `test=workload` draws round trips of 8 to 1,000 cycles, but buckets queue
   for the response port, so the round trips seen in its measured window run
   from 15 to 3,763 cycles. Its rate of 3.998 is therefore not a measurement
@@ -196,7 +193,7 @@ Open:
   give the margins to keep, or the chip times the block's ports flat from
   the netlist and SPEF views.
 - Mutant survivors 21 and 25 stay listed in the function-check record with
-  their reasons (28 of 30 caught in CI at commit b7a3023).
+  their reasons (28 of 30 caught in CI at commit ab6e1c1).
 - The macros have typical-only timing and power, so every figure through
   them is an estimate. Sign-off adds the specified 1.5 and 2.5 mW per macro
   (29 mW for the 18) to the power of the macros' own Liberty, which charges
@@ -205,21 +202,23 @@ Open:
   estimates on the safe side (the specification's section 9).
 - The lock holds no limits file of revision B, whose limits are its own.
 - `runs/signoff.csv` still holds the figures of release 1.1's layout. The
-  whole runs of runs 28 and 29 were started with `--record` and had not
-  ended when this was written, so a record check of the new layout compares
-  against stale rows until a whole run with `--record` renews them.
+  whole runs of runs 30 and 31 were started with `--record` and had not
+  ended at this commit.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
-needs its reason from a report, a review or a failing test. It changed once
-since, at commits 8efc993 and b7a3023, for the failing stray-bucket case of
-`test=stray`. The outline is
+needs its reason from a report, a review or a failing test. It changed at
+commits 8efc993 and b7a3023 for the failing stray-bucket case of
+`test=stray`, and at commit 6e37e80 for the rtl check of run-28, which found
+no partner for a register copy that synthesis had merged. The outline is
 fixed in `flow/floorplan.tcl` from the first routed pass.
 
 Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revisions B's and C's touched cells,
 grid, macros and keep-out against revision A), `make signoff` runs them after
-the command. `.ci/run` took 27 minutes on 6 threads, beside the layout
-run, from a clean checkout of commit b7a3023 with an empty HOME, and
-passed; its mutant check caught 28 of 30 mutants and 20 of 20 control
-mutants.
+the command. `.ci/run` took 33 minutes on 4 threads, beside the detailed
+routing of run-30, from a clean checkout of commit ab6e1c1 with an empty
+HOME, and passed; its mutant check caught 28 of 30 mutants and 20 of 20
+control mutants. The protocol models (`make model`) pass at the same commit:
+2,020,050 states for the message model and 977,209 for the pipeline model,
+with no error found.
