@@ -16,7 +16,7 @@ Natrolite-HPE is the remote hash-table probe engine of a key-value RDMA NIC.
 It is delivered as one flat hard block, ``natrolite_hpe``, in the ASAP7 PDK.
 Revision A runs the core clock at 1.08 GHz and revision B at 1.125 GHz.
 Revision B is made by a timing ECO round on revision A's routed database and
-differs from it only in the Vt of 72 standard cells and in the fill, which
+differs from it only in the Vt of 124 standard cells and in the fill, which
 the round places again. The two revisions share the outline, pins, macros,
 keep-out, power grid and clock tree, so either can take the same place in the
 chip floorplan. The APB clock and scan shift run at 100 MHz in both.
@@ -24,21 +24,23 @@ chip floorplan. The APB clock and scan shift run at 100 MHz in both.
 Revision C is a planned 1.2 GHz grade, made by ECO rounds on the same routed
 database. It has not been built on the current RTL, so it has no layout,
 sign-off run or views, and these notes give only its clock and constraints.
-The revision C of release 1.1 (run-27) was built from RTL that takes a bucket
-for a read not yet accepted on ``req_`` as that read's response, and it is
-superseded.
+The revision C of release 1.1 (run-27) must not be used, because its RTL
+takes a bucket for a read not yet accepted on ``req_`` as that read's
+response.
 
 The port protocols are given in the Natrolite-HPE Interface document, and the
 design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
-below names the run that made it. Revision A is run-28, every stage of the
-flow from the RTL of commit b7a3023 (``make final``), and revision B is
-run-29, the first ECO round on run-28's routed database (``make revb
-REVB_ROUNDS=1``). Revision B's second round has not completed on this layout.
-No revision is signed off. The whole sign-off runs of runs 28 and 29 have
-not yet given a verdict, so the figures that only sign-off measures (power,
-static drop, port-register arrivals and LVS) are still those of release 1.1's
-layout and name its runs (runs 19 to 26). In every revision the RTL misses
-three goals of the lookup rate near the longest round trip (section 7.1).
+below names the run that made it. Revision A is run-30, every stage of the
+flow from the RTL of commit 6e37e80 (``make final``), and revision B is
+run-31, the first ECO round on run-30's routed database (``make revb``). The
+round left no setup endpoint under its margin, so revision B has no second
+round. No revision is signed off. The whole sign-off runs of runs 30 and 31
+had not ended when these notes were written. The figures that only sign-off
+measures (sign-off slack by corner, power, static drop, port-register
+arrivals, LVS and the hand-off views) are therefore those of release 1.1's
+layout, which name its runs (runs 19 to 26). They stand only as estimates
+for this layout. In every revision the RTL misses three goals of the lookup
+rate near the longest round trip (section 7.1).
 
 The main physical figures of the block are listed below.
 
@@ -51,9 +53,13 @@ Coordinates     die coordinates in um, origin at the south-west corner of the di
 Signal layers   M1 to M7, with the pins on M4 and M5
 Power grid      rails on M1 and M2, straps on M5, M8 and M9, supply pins on M9
 SRAM macros     16 ``fakeram7_64x256`` and 2 ``fakeram_256x128``
-Standard cells  83,013 placed, without taps (run-28 and run-29)
-Utilization     52.1% of the core less the keep-out (run-28 and run-29)
+Standard cells  83,285 placed, without fill, taps or decap (runs 30 and 31)
+Utilization     52.2% of the core less the keep-out (runs 30 and 31)
 ==============  =================================================================
+
+The utilization counts 11,759.2 um2 of standard cells and 27,706.6 um2 of
+macros over 75,630.6 um2, which is the core's 76,030.6 um2 less the 400 um2
+of the keep-out (project layout check of run-30).
 
 =======
 2  Pins
@@ -66,22 +72,23 @@ Every signal pin is a 0.024 by 0.084 um rectangle at the die edge, on M4 on
 the west and east edges and on M5 on the north and south edges. Pins lie on
 the routing tracks, at least two tracks (0.096 um) apart. The pins of each
 interface are listed below with their span along the edge, which is y on the
-west and east edges and x on the north and south edges. The figures were
-measured on the routed database of run-28. Revision B has the same pins, which
-its sign-off run holds frozen, and run-29's layout places them identically.
+west and east edges and x on the north and south edges. The figures are the
+pin centres in the final DEF of run-30. Revision B has the same pins, which
+its sign-off run holds frozen, and the PINS section of run-31's DEF is
+identical to run-30's.
 
 +---------------+-------+--------+--------+----------------+---------------------------+
 | Ports         | Pins  | Edge   | Layer  | Pitch (um)     | Span along the edge (um)  |
 +===============+=======+========+========+================+===========================+
-| ``lookup_``   | 149   | west   | M4     | 0.096 or more  | 122.172 to 221.628        |
+| ``lookup_``   | 149   | west   | M4     | 0.096 or more  | 119.196 to 221.628        |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``result_``   | 122   | west   | M4     | 0.096 or more  | 94.812 to 123.420         |
+| ``result_``   | 122   | west   | M4     | 0.096 or more  | 94.812 to 124.476         |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``clk``       | 1     | west   | M4     |                | 215.676                   |
+| ``clk``       | 1     | west   | M4     |                | 215.964                   |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``rst_n``     | 1     | west   | M4     |                | 175.644                   |
+| ``rst_n``     | 1     | west   | M4     |                | 181.692                   |
 +---------------+-------+--------+--------+----------------+---------------------------+
-| ``req_``      | 75    | east   | M4     | 0.096 or more  | 102.492 to 152.796        |
+| ``req_``      | 75    | east   | M4     | 0.096 or more  | 103.356 to 153.756        |
 +---------------+-------+--------+--------+----------------+---------------------------+
 | ``rsp_``      | 523   | east   | M4     | 0.096 or more  | 94.812 to 221.628         |
 +---------------+-------+--------+--------+----------------+---------------------------+
@@ -102,17 +109,17 @@ its sign-off run holds frozen, and run-29's layout places them identically.
 
 The pin placer orders the pins within each window, so the buses of one edge
 interleave. ``rsp_data`` spans the whole east window with ``req_`` inside it.
-On the west edge ``lookup_key`` (174.396 to 221.628 um) shares its span with
+On the west edge ``lookup_key`` (177.564 to 221.628 um) shares its span with
 ``clk``, ``rst_n``, ``lookup_table``, ``lookup_valid`` and ``lookup_ready``,
-and ``lookup_tag`` (122.172 to 136.572 um) overlaps the top of ``result_``
-by 1.248 um. The scan pins take the western 50 um of the south edge.
+and ``lookup_tag`` (119.196 to 136.380 um) overlaps the top of ``result_``
+by 5.280 um. The scan pins take the western 50 um of the south edge.
 
 2.2  Edges
 ----------
 
 The flow confines the west and east pins to the middle band between the inner
 bank rows, and the north and south pins to the strip west of the bank rows.
-The table below compares the measured spans of run-28 with those windows.
+The table below compares the measured spans of run-30 with those windows.
 
 =====  ====  ==================  ============================
 Edge   Pins  Measured span (um)  Window of the floorplan (um)
@@ -123,9 +130,9 @@ north  83    42.108 to 49.980    0 to 50.000
 south  36    0.732 to 49.980     0 to 50.000
 =====  ====  ==================  ============================
 
-The 990 signal pins and the two supply pins make 992 ports (run-28). Sign-off's
-LVS has not yet been run on run-28's GDS. In release 1.1 (run-19) every port
-had its label on its pin.
+The 990 signal pins and the two supply pins make 992 ports (run-30). The LVS
+of runs 30 and 31 belongs to their whole sign-off runs, which had not ended.
+In release 1.1 (run-19) every port had its label on its pin.
 
 ========
 3  Power
@@ -136,8 +143,8 @@ had its label on its pin.
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are the M9
 straps, which run from y = 1.071 to 315.369 um. The grid is listed below, as
-built by the flow's power stage and measured on run-28's database. Revision B
-keeps the grid unchanged on every layer.
+built by the flow's power stage and measured in the final DEF of run-30.
+Revision B keeps the grid unchanged on every layer.
 
 +---------+------------+------------+------------+-------------------------------------------------+
 | Layer   | Direction  | Width (um) | Pitch (um) | Straps and positions (um)                       |
@@ -181,10 +188,10 @@ them.
 
 The drop of each revision at SS is listed below. The power is that of the
 testbench's sustained workload at SS, run at each revision's own clock. The
-limit is 3% per rail, 18.9 mV at 0.63 V. Runs 28 and 29 have no sign-off
-verdict yet, so the figures are those of release 1.1's layout (run-19 and
-run-20), whose netlist has 79,157 cells against run-28's 83,013. They stand as
-estimates for runs 28 and 29 until those runs' sign-off figures replace them.
+limit is 3% per rail, 18.9 mV at 0.63 V. The whole sign-off runs of runs 30
+and 31 had not ended, so the figures are those of release 1.1's layout
+(run-19 and run-20), whose netlist has 79,157 cells against run-30's 83,285.
+They are estimates for runs 30 and 31, not measurements of them.
 
 ========  ======  ========  ========  ===============  ===============
 Revision  Run     Clock     Power     VDD drop         VSS drop
@@ -221,7 +228,8 @@ and 94.51 mW in revision B (run-19 and run-20).
 
 The block leaves a keep-out for the die's process and thermal monitor, which
 the die floorplan places. Its figures are listed below, as set by the
-floorplan script and read from run-28's layout.
+floorplan script and read from run-30's layout by the project's layout
+check.
 
 +------------+-----------------------------------------------------------------------------+
 | Item       | Value                                                                       |
@@ -242,8 +250,8 @@ floorplan script and read from run-28's layout.
 
 The chip places the monitor in this area, and the monitor can use M1 to M3
 there. The project's layout check found no cell and no M1 to M3 shape in the
-area on run-28, and revision B's check found it unchanged and empty on
-run-29.
+area on run-30. Revision B's check against revision A had not been run on
+run-31 when these notes were written.
 
 The abstract view leaves the keep-out open on M1, M2 and M3 (section 10).
 It has no placement blockage, so the chip's floorplan must take the area for
@@ -263,8 +271,9 @@ therefore deliver each clock to its pin earlier than to the partner's
 registers by the block's insertion delay, which the timing models carry as
 the minimum and maximum clock-tree path of the clock pin. The mean arrivals
 that sign-off measured are listed below. The tree is the same in both
-revisions. Runs 28 and 29 have no sign-off verdict yet, so the figures
-below are those of release 1.1's layout (run-19, the same in run-20).
+revisions. The whole sign-off runs of runs 30 and 31 had not ended, so the
+figures below are those of release 1.1's layout (run-19, the same in run-20)
+and are estimates for this layout.
 
 +----------+----------------------+----------------------+------------+--------------------------+
 | Clock    | Period, A and B      | Mean arrival at SS,  | Port       | Largest offset from the  |
@@ -279,7 +288,7 @@ below are those of release 1.1's layout (run-19, the same in run-20).
 The timing models carry the tree as the clock pins' minimum and maximum
 clock-tree paths, listed below for the rising edge. The figures come from
 release 1.1's timing models (run-25, the same in run-26), since the views of
-runs 28 and 29 are not yet written (section 10). The minimum is the macros'
+runs 30 and 31 are not written (section 10). The minimum is the macros'
 early tree, and the maximum the latest register. The models take no OCV
 derate and an ideal edge at the pin, so these figures lie below the mean
 arrivals above, which include the constraints' driver at the pin (about 36 ps
@@ -297,22 +306,27 @@ The clock tree must not be rebuilt or buffered inside the block. The 18
 macros are clocked ahead of the registers by a tree of their own, so that
 their input hold is met without delay cells. The registers' spread was
 narrowed on the routed database by Vt swaps of whole branches, because
-routing moves the arrivals after the tree is built. In run-28 the swaps took
-1,291 clock buffers and brought the spread at SS from 47.3 to 15.4 ps. A
-rebuilt tree would keep neither the lead nor the spread. The figures that
-depend on the tree are listed below. The skew at SS and the macros' lead come
-from the project's clock checks of run-28 and run-29, which give the same
-figures in modes ``func`` and ``shift``. The skew at FF and the hold cells
-come from the flow's own report of each extraction.
+routing moves the arrivals after the tree is built. In run-30 the swaps took
+91 clock buffers and brought the spread at SS from 46.3 to 28.6 ps, which
+leaves 1.4 ps to the limit. A rebuilt tree would keep neither the lead nor
+the spread.
 
-==========================================  ==============  ===========  ===========
-Figure                                      Limit           Run-28       Run-29
-==========================================  ==============  ===========  ===========
-register skew of ``clk`` at SS, both modes  30 ps           15.4 ps      15.4 ps
-register skew of ``clk`` at FF                              25.5 ps      25.5 ps
-macros' clock lead at FF                    at least 50 ps  84.4 ps      84.4 ps
-hold cells at macro inputs                  none            0            0
-==========================================  ==============  ===========  ===========
+The figures that depend on the tree are listed below, for the 13,161
+registers of ``clk``. Run-30's skew and macro lead come from the project's
+clock check, which gives the same figures in modes ``func`` and ``shift``.
+Run-31's come from the flow's own report of its extraction in mode ``func``,
+since the project's clock check of revision B was not run on run-31. The hold
+cells come from the flow's report of each run.
+
+==============================================  ==============  ===========  ===========
+Figure                                          Limit           Run-30       Run-31
+==============================================  ==============  ===========  ===========
+register skew of ``clk`` at SS                  30 ps           28.6 ps      28.6 ps
+register skew at SS without 1% at each end                      17.7 ps      17.7 ps
+register skew of ``clk`` at FF                                  25.5 ps      25.5 ps
+macros' clock lead at FF                        at least 50 ps  75.4 ps      75.4 ps
+hold cells at macro inputs                      none            0            0
+==============================================  ==============  ===========  ===========
 
 =========
 6  Resets
@@ -418,7 +432,7 @@ round trip of 1,020 cycles when the transport engine answers the first read of
 a lookup one cycle early, and up to 1,019 cycles when every read waits the
 full round trip. Above that the rate falls, as listed below (bench run
 ``test=rt1019,rt1020,rt1020e,rt1021e`` and ``test=rt1023``, on the RTL of
-runs 28 and 29).
+runs 30 and 31, commit 6e37e80).
 
 ========================  ==========================  ================
 Round trip (cycles)       Reads                       Cycles per lookup
@@ -470,9 +484,10 @@ A beat that no outstanding read expects is handled as listed below.
 The block has 17 scan chains, stitched by location after placement. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 are clocked by
 ``clk`` and chain 16 by ``pclk``. The lengths and inversions below were traced
-from run-28's final database. Every flip-flop of a chain passes its bit on
-from ``QN``, so a chain with an odd number of flip-flops gives at
-``scan_out`` the complement of the bit shifted in.
+on run-30's final database by the project's scan check and scan shift
+simulation. Every flip-flop of a chain passes its bit on from ``QN``, so a
+chain with an odd number of flip-flops gives at ``scan_out`` the complement
+of the bit shifted in.
 
 =============================  ========  ===============  ========
 Chains                         Clock     Flip-flops each  Inverted
@@ -482,11 +497,12 @@ Chains                         Clock     Flip-flops each  Inverted
 16                             ``pclk``  87               yes
 =============================  ========  ===============  ========
 
-The chains hold 13,161 flip-flops in ``clk`` and 87 in ``pclk``. Revision B
-has the same chains, since its round adds, removes and moves no cell and
-changes only the Vt of 72. The project's scan shift simulation flushed every
-chain of run-28's netlist with these lengths and inversions. It was not run on
-run-29's netlist.
+The chains hold 13,161 flip-flops in ``clk`` and 87 in ``pclk``, which are all
+13,248 scan flip-flops of the block. Revision B has the same chains, since its
+round changes only the Vt of 124 cells and the DEF of run-31 holds the same
+83,285 standard cells as run-30's. The project's scan shift simulation
+flushed every chain of run-30's netlist with these lengths and inversions,
+with no error and no unknown bit. It was not run on run-31's netlist.
 
 8.2  Test protocol
 ------------------
@@ -561,29 +577,48 @@ timed at the top level.
 9.2  Differences between revisions
 ----------------------------------
 
-Revisions A and B differ as listed below. Slack is the worst of both modes
-in sign-off's timing reports of runs 28 and 29, whose whole runs had not
-given a verdict when these notes were written. Both runs found one pin over
-the slew limit at SS (``u_bucket_store/place17401/A``, 336.8 ps against
-320 ps, on the net ``r0_data[198]``), which is open. Slack rests on the
-macros' typical-only Liberty, so it is an estimate, as are the power and the
-drop (section 3.3).
+Revisions A and B differ as listed below. The slack of runs 30 and 31 is the
+flow's own timing of each final database, with the extraction of the routed
+ECO, since their whole sign-off runs had not ended when these notes were
+written. The flow reports setup and hold at SS and FF only. Slack rests on
+the macros' typical-only Liberty, so it is an estimate, as are the power and
+the drop (section 3.3).
 
 ==================================  =====================  ==========================
-Item                                Revision A (run-28)    Revision B (run-29)
+Item                                Revision A (run-30)    Revision B (run-31)
 ==================================  =====================  ==========================
 core clock                          1.08 GHz, 925.9 ps     1.125 GHz, 888.9 ps
 setup and hold uncertainty          28 ps and 8 ps         27 ps and 8 ps
 ``lookup_`` and ``result_`` budget  370.4 ps               355.6 ps
 ``req_`` and ``rsp_`` budget        463.0 ps               445.0 ps
-cells touched against revision A                           72 of 83,013 (0.09%), Vt
+cells touched against revision A                           124 of 83,285 (0.15%), Vt
                                                            swaps to SLVT, against at
                                                            most 4%
-SLVT share                          2.0%                   2.1%
-setup slack at SS, TT and FF        +23.3, +171.9 and      +2.8, +153.9 and
-                                    +220.1 ps              +202.0 ps
-hold slack at SS, TT and FF         +13.5, +7.7 and        +13.5, +7.7 and
-                                    +2.3 ps                +2.3 ps
+SLVT cells                          695 of 83,285 (0.8%)   819 of 83,285 (1.0%)
+setup slack at SS and FF, flow      +25.4 and +200.4 ps    +8.5 and +182.4 ps
+hold slack at SS and FF, flow       +9.5 and -10.4 ps      +9.5 and -10.4 ps
+==================================  =====================  ==========================
+
+Run-30's worst hold at FF is one scan input, ``u_addr/l3_index1[13]/SI``
+from ``scan_in[5]``. The flow times the input ports with 25 ps more hold than
+their budgets, so that endpoint has about +14.6 ps against the budget that
+sign-off uses. Run-31 has the same worst hold at FF, and the flow's reports
+of run-31 do not name its endpoint. In run-30's routed ECO no pin was over
+310 ps at SS on the extracted wires, against the Liberty limit of 320 ps.
+Revision B keeps the same wires and only gives some drivers a faster Vt.
+Sign-off's slew check of both runs had not ended.
+
+Sign-off's worst slack of both modes is known only for release 1.1's layout,
+and it is listed below as an estimate for this layout (run-25 and run-26,
+from the RTL before the outstanding-read repair).
+
+==================================  =====================  ==========================
+Release 1.1 sign-off                Revision A (run-25)    Revision B (run-26)
+==================================  =====================  ==========================
+setup slack at SS, TT and FF        +33.6, +167.2 and      +10.2, +149.1 and
+                                    +212.2 ps              +194.2 ps
+hold slack at SS, TT and FF         +2.7, +6.1 and         +2.7, +6.1 and
+                                    +4.5 ps                +4.5 ps
 ==================================  =====================  ==========================
 
 Revision C would run at 1.2 GHz (833.3 ps) with 27 ps of setup and 8 ps of
@@ -600,7 +635,7 @@ current RTL, so it has no figures here.
 ``make views`` writes the views of each revision into ``build/views/reva``
 and ``build/views/revb``, from revision A's final database and from revision
 B's last ECO round. Revision C's views go into ``build/views/revc`` once its
-rounds have run. The views of runs 28 and 29 are not yet written. The
+rounds have run. The views of runs 30 and 31 are not written. The
 read-back and model comparison below, and the timing models' clock-tree paths
 in section 5, are therefore those of the views of release 1.1's layout (run-25
 and run-26). That layout was built from the RTL before the outstanding-read
