@@ -75,7 +75,7 @@ runs 30 and 31 give theirs (Status below).
 | Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same |
 | Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same |
 | Cells | about 50,000 planned | 83,285 placed standard cells without fill, taps and decap (77,734 after synthesis) | 124 cells swapped to SLVT (0.15%), at most 4% |
-| SLVT share | at most 25% (plan: 15%) | 0.8% | 0.9% |
+| SLVT share | at most 25% (plan: 15%) | 0.8% | 1.0% |
 | Utilization | 52% on the routed design | 52.2% (project layout check) | 52.2% |
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires |
