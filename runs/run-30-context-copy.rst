@@ -117,8 +117,60 @@ Whole sign-off runs
 The whole sign-off runs of revisions A and B started with
 ``SIGNOFF_FLAGS=--record`` on 7 threads each, revision A's when run-30's GDS
 was written at 23:19 UTC and revision B's when its round ended at 23:31 UTC,
-with the project's checks of both revisions beside them. They had not ended
-at this commit.
+with the project's checks of both revisions beside them. Both passed the
+electrical check, and the rtl check's registers and macros items, which had
+failed in runs 28 and 29:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 255 s
+   PASS  lvs          7 of 7 items passed, 983 s
+   PASS  drc          3 of 3 items passed, 2836 s
+   FAIL  rtl          6 of 7 items passed, 3688 s
+         fail random: 11 differences from the RTL in 64 random runs of 20000 cycles: req_addr[0] in cycle 0, req_addr[1] in cycle 0, req_addr[2] in cycle 0, req_addr[3] in cycle 0, req_addr[4] in cycle 0 and 6 more
+   PASS  electrical   13 of 13 items passed, 3973 s
+   PASS  slack        36 of 36 items passed, 3975 s
+
+The rtl check left 172 registers undecided, among them the seven bits of
+``u_issue.req_addr`` and ``u_issue.second_addr``, the hash stage's key
+registers and the key store's write queue, and then read the RTL a second
+time optimised. Its random runs differed only at ``req_addr`` in cycle 0,
+the power-up state of reset-less registers, which the check's description
+says it does not judge. Release 1.1's runs of revisions B and C showed the
+same on 5 threads, and the Makefile's pinned 7 threads did not prevent it
+here. Revision B's run failed the same item with the same 11 differences.
+The item is listed in ``signoff/pending`` with a reason that starts with
+'tool:'.
+
+Sign-off's worst slack of each corner and mode, from the timing reports of
+both runs:
+
+=====================  ========================  ========================
+Slack (ps)             Run-30 (A, 925.9 ps)      Run-31 (B, 888.9 ps)
+=====================  ========================  ========================
+setup SS / TT / FF     +25.4 / +164.6 / +200.3   +8.5 / +146.6 / +182.2
+setup in shift, SS     +4588.2                   +4589.1
+hold SS / TT / FF      +9.5 / +8.7 / +5.1        +9.5 / +8.7 / +5.1
+=====================  ========================  ========================
+
+The project's checks of both revisions passed, and each fault case failed as
+it must (``check-floorplan``, ``check-layout``, ``check-clocks``,
+``check-scan``, ``check-xprop``, ``check-scan-shift``, ``check-revb`` and
+``check-revb-clocks``, with their ``-fault`` twins):
+
+.. code-block:: text
+
+   PASS utilization        52.2% (cells 11759.2 + macros 27706.6 um2 over 75630.6 um2 of core less 400.0 of keep-out), target 52% +/- 2
+   PASS slvt_budget        0.8% SLVT (695 of 83285 cells, fill, taps and decap left out), budget 15%
+   PASS register_skew  clk 28.6 ps across 13161 registers in func (limit 30.0), 17.7 ps without the outer 1%
+   PASS macro_lead     18 macros lead by 75.4 ps or more in func (limit 50.0)
+   PASS coverage               13248 of 13248 scan flip-flops on a chain
+
+The register skew of 28.6 ps leaves 1.4 ps to the plan's 30 ps, where
+run-28 had 15.4 ps. The routed tree spread about as much in both runs at SS
+(46.3 ps here, 47.3 ps in run-28), but here the ECO's skew passes took back
+passes 7 and 8 and ran out of band after 91 clock buffers, where run-28's
+swapped 1,291 buffers.
 
 What was not run
 ================

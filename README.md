@@ -35,9 +35,10 @@ and b7a3023 for a failing test: a bucket for a read that was presented on
 `req_` but not yet accepted was taken as that read's response, and a read is
 now outstanding only from the edge after its acceptance (the interface's
 section 9). Commit 6e37e80 keeps one copy of the response context for both
-flag reads, which is what synthesis made of b7a3023's two. In the flow's
-timing, revision A of run-30 meets setup by 25.4 ps at SS, and revision B's
-first round (run-31) meets 1.125 GHz by 8.5 ps at SS.
+flag reads, which is what synthesis made of b7a3023's two. In sign-off's
+timing, revision A of run-30 meets setup by 25.4 ps at SS and hold by 5.1 ps
+at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5 ps at
+SS.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -60,15 +61,14 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 ## Targets and results
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
-routed database at the slow (SS), typical (TT) and fast (FF) corners, in the
-flow's own timing of the final database until the whole sign-off runs of
-runs 30 and 31 give theirs (Status below).
+routed database at the slow (SS), typical (TT) and fast (FF) corners, from
+sign-off's own timing reports of the whole runs of runs 30 and 31.
 
 | Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) |
 |---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS (flow) | +8.5 ps at SS (flow) |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS (flow); at FF the flow's worst is -10.4 ps at a scan input against its own 25 ps port margin, about +14.6 ps against the port budget | the same |
-| Slew | 320 ps at SS (Liberty) | no pin over 310 ps in the routed ECO's extraction | the same wires, drivers only faster |
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF |
+| Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes |
 | Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) |
 | Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 |
@@ -133,8 +133,8 @@ Runs 30 and 31, on the RTL of commit 6e37e80:
 | | Revision A (run-30) | Revision B (run-31) | Revision C |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | not built on this RTL |
-| `signoff run`, whole | running at this commit | running at this commit | not run |
-| Project checks and fault cases | running at this commit | running at this commit | not run |
+| `signoff run`, whole | running at this commit: 20 checks passed, among them equiv, lvs, drc, electrical and slack; rtl failed on its random item alone (tool row below) | running at this commit: 20 checks passed; rtl failed the same way | not run |
+| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
 
@@ -146,9 +146,15 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 Open:
 
 - The whole sign-off runs of runs 30 and 31 had not ended at this commit.
-  The rtl and electrical items that failed in runs 28 and 29 are off the
-  pending list, since the RTL now holds the one context copy that the
-  netlist has and the routed ECO repairs transition on routed wires.
+  The rtl check's registers and macros items and the electrical check,
+  which failed in runs 28 and 29, pass in both.
+- tool: the rtl check's random item fails in runs 30 and 31: 11
+  differences, all at `req_addr` in cycle 0. The check left 172 registers
+  undecided (among them `u_issue.req_addr`), read the RTL a second time
+  optimised, and compared the power-up state of reset-less registers, which
+  its own description says it does not judge. Its registers and macros
+  items passed, and so did equiv and gatesim. No own check compares the RTL
+  and the final netlist cycle by cycle in its place (`signoff/pending`).
 - Revision C is not built on the current RTL. Its ECO rounds (`make revc`)
   start from revision A's routed database, and they did not run on run-30's
   database in the time of this layout run: the stages of revision A alone
@@ -173,9 +179,9 @@ Open:
   release 1.1. On 5 threads, revisions B's and C's whole runs left one
   register more undecided, read the RTL a second time optimised, and failed
   on start-state differences at the request address in cycle 0, while the
-  same netlists passed on 7 and 10 threads. The Makefile pins the passing
-  counts (7 for revisions A and B, 10 for C); the command is not changed.
-  Runs 30 and 31 ran on the same counts.
+  same netlists passed on 7 and 10 threads. The Makefile pins those counts
+  (7 for revisions A and B, 10 for C), and runs 30 and 31 ran on them but
+  failed the same way (item above); the command is not changed.
 - `test=workload` draws round trips of 8 to 1,000 cycles, but buckets queue
   for the response port, so the round trips seen in its measured window run
   from 15 to 3,763 cycles. Its rate of 3.998 is therefore not a measurement
