@@ -117,9 +117,14 @@ Whole sign-off runs
 The whole sign-off runs of revisions A and B started with
 ``SIGNOFF_FLAGS=--record`` on 7 threads each, revision A's when run-30's GDS
 was written at 23:19 UTC and revision B's when its round ended at 23:31 UTC,
-with the project's checks of both revisions beside them. Both passed the
-electrical check, and the rtl check's registers and macros items, which had
-failed in runs 28 and 29:
+with the project's checks of both revisions beside them. Neither had ended
+at this commit. Each had passed 20 checks and failed rtl, and was in its
+timing audits at SS, one session a mode on one thread, each taking about an
+hour, with ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
+faults and record still to report, so neither run has a verdict and
+``runs/signoff.csv`` is not renewed. Both passed the electrical check, and
+the rtl check's registers and macros items, which had failed in runs 28 and
+29:
 
 .. code-block:: text
 
@@ -175,6 +180,7 @@ swapped 1,291 buffers.
 What was not run
 ================
 
+- The rest of both whole runs (above) and their verdicts.
 - Revision C's rounds and sign-off run, on this RTL.
 - The hand-off views, their read-back and the model comparison of runs 30
   and 31 (``make views``, ``views-check``, ``views-compare``).

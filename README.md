@@ -145,9 +145,13 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 
 Open:
 
-- The whole sign-off runs of runs 30 and 31 had not ended at this commit.
-  The rtl check's registers and macros items and the electrical check,
-  which failed in runs 28 and 29, pass in both.
+- The whole sign-off runs of runs 30 and 31 had not ended at this commit,
+  so neither has a verdict and `runs/signoff.csv` is not renewed. Each had
+  passed 20 checks and failed rtl, and was still in its timing audits at SS
+  (single-threaded, about an hour for each mode), with ir, routing, clocks,
+  sdc, constrained, exceptions, levels, goals, faults and record still to
+  report. The rtl check's registers and macros items and the electrical
+  check, which failed in runs 28 and 29, pass in both.
 - tool: the rtl check's random item fails in runs 30 and 31: 11
   differences, all at `req_addr` in cycle 0. The check left 172 registers
   undecided (among them `u_issue.req_addr`), read the RTL a second time
@@ -207,9 +211,8 @@ Open:
   therefore counted twice in the power and in the static drop, so both are
   estimates on the safe side (the specification's section 9).
 - The lock holds no limits file of revision B, whose limits are its own.
-- `runs/signoff.csv` still holds the figures of release 1.1's layout. The
-  whole runs of runs 30 and 31 were started with `--record` and had not
-  ended at this commit.
+- `runs/signoff.csv` still holds the figures of release 1.1's layout, since
+  the whole runs of runs 30 and 31, started with `--record`, had not ended.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed at
