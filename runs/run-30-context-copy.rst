@@ -117,11 +117,12 @@ Whole sign-off runs
 The whole sign-off runs of revisions A and B started with
 ``SIGNOFF_FLAGS=--record`` on 7 threads each, revision A's when run-30's GDS
 was written at 23:19 UTC and revision B's when its round ended at 23:31 UTC,
-with the project's checks of both revisions beside them. Neither had ended
-at this commit. Each had passed 20 checks and failed rtl, and was in its
-timing audits at SS, one session a mode on one thread, each taking about an
-hour, with ir, routing, clocks, sdc, constrained, exceptions, levels, goals,
-faults and record still to report, so neither run has a verdict and
+with the project's checks of both revisions beside them. Neither ended.
+Each passed 20 checks and failed rtl, and was then in its timing audits at
+SS, one session a mode on one thread, each taking about an hour, with ir,
+routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+record still to report. Revision B's run was stopped at 01:03 UTC, once
+neither could end in the session, so neither run has a verdict and
 ``runs/signoff.csv`` is not renewed. Both passed the electrical check, and
 the rtl check's registers and macros items, which had failed in runs 28 and
 29:

@@ -133,7 +133,7 @@ Runs 30 and 31, on the RTL of commit 6e37e80:
 | | Revision A (run-30) | Revision B (run-31) | Revision C |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | not built on this RTL |
-| `signoff run`, whole | running at this commit: 20 checks passed, among them equiv, lvs, drc, electrical and slack; rtl failed on its random item alone (tool row below) | running at this commit: 20 checks passed; rtl failed the same way | not run |
+| `signoff run`, whole | running at this commit: 20 checks passed, among them equiv, lvs, drc, electrical and slack; rtl failed on its random item alone (tool row below) | stopped at 01:03 UTC in its timing audits: 20 checks passed; rtl failed the same way | not run |
 | Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
 | Hand-off views | not written for this layout | not written | not written |
 | Signed off | no | no | no |
@@ -145,12 +145,15 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 
 Open:
 
-- The whole sign-off runs of runs 30 and 31 had not ended at this commit,
-  so neither has a verdict and `runs/signoff.csv` is not renewed. Each had
-  passed 20 checks and failed rtl, and was still in its timing audits at SS
-  (single-threaded, about an hour for each mode), with ir, routing, clocks,
-  sdc, constrained, exceptions, levels, goals, faults and record still to
-  report. The rtl check's registers and macros items and the electrical
+- The whole sign-off runs of runs 30 and 31 did not end, so neither has a
+  verdict and `runs/signoff.csv` is not renewed. Each passed 20 checks and
+  failed rtl, and then spent its time in the timing audits at SS, which run
+  one mode at a time on one thread for about an hour each, with ir,
+  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
+  record still to report. Revision B's run was stopped at 01:03 UTC, when
+  neither run could end in the session, and revision A's was still running
+  at this commit. A whole run of this layout therefore needs more than
+  three hours even alone. The rtl check's registers and macros items and the electrical
   check, which failed in runs 28 and 29, pass in both.
 - tool: the rtl check's random item fails in runs 30 and 31: 11
   differences, all at `req_addr` in cycle 0. The check left 172 registers
