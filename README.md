@@ -152,8 +152,8 @@ Open:
   routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
   record still to report. Revision B's run was stopped at 01:03 UTC, when
   neither run could end in the session, and revision A's was still running
-  at this commit. A whole run of this layout therefore needs more than
-  three hours even alone. The rtl check's registers and macros items and the electrical
+  at this commit. A whole run of this layout therefore takes more than
+  three hours here, against about one hour in release 1.1. The rtl check's registers and macros items and the electrical
   check, which failed in runs 28 and 29, pass in both.
 - tool: the rtl check's random item fails in runs 30 and 31: 11
   differences, all at `req_addr` in cycle 0. The check left 172 registers
