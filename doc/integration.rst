@@ -35,10 +35,10 @@ flow from the RTL of commit 6e37e80 (``make final``), and revision B is
 run-31, the first ECO round on run-30's routed database (``make revb``). The
 round left no setup endpoint under its margin, so revision B has no second
 round. No revision is signed off. The whole sign-off runs of runs 30 and 31
-had not ended when these notes were written. The figures that only sign-off
-measures (sign-off slack by corner, power, static drop, port-register
-arrivals, LVS and the hand-off views) are therefore those of release 1.1's
-layout, which name its runs (runs 19 to 26). They stand only as estimates
+did not end. Their timing, electrical, LVS and DRC checks passed, and their
+slack is given here. The figures that only the unfinished checks measure
+(power, static drop and port-register arrivals) are those of release 1.1's
+layout, which name its runs (runs 19 and 20), and stand only as estimates
 for this layout. In every revision the RTL misses three goals of the lookup
 rate near the longest round trip (section 7.1).
 
@@ -130,9 +130,8 @@ north  83    42.108 to 49.980    0 to 50.000
 south  36    0.732 to 49.980     0 to 50.000
 =====  ====  ==================  ============================
 
-The 990 signal pins and the two supply pins make 992 ports (run-30). The LVS
-of runs 30 and 31 belongs to their whole sign-off runs, which had not ended.
-In release 1.1 (run-19) every port had its label on its pin.
+The 990 signal pins and the two supply pins make 992 ports (run-30).
+Sign-off's LVS check passed on the GDS of runs 30 and 31.
 
 ========
 3  Power
@@ -189,7 +188,7 @@ them.
 The drop of each revision at SS is listed below. The power is that of the
 testbench's sustained workload at SS, run at each revision's own clock. The
 limit is 3% per rail, 18.9 mV at 0.63 V. The whole sign-off runs of runs 30
-and 31 had not ended, so the figures are those of release 1.1's layout
+and 31 did not end, so the figures are those of release 1.1's layout
 (run-19 and run-20), whose netlist has 79,157 cells against run-30's 83,285.
 They are estimates for runs 30 and 31, not measurements of them.
 
@@ -271,7 +270,7 @@ therefore deliver each clock to its pin earlier than to the partner's
 registers by the block's insertion delay, which the timing models carry as
 the minimum and maximum clock-tree path of the clock pin. The mean arrivals
 that sign-off measured are listed below. The tree is the same in both
-revisions. The whole sign-off runs of runs 30 and 31 had not ended, so the
+revisions. The whole sign-off runs of runs 30 and 31 did not end, so the
 figures below are those of release 1.1's layout (run-19, the same in run-20)
 and are estimates for this layout.
 
@@ -287,8 +286,7 @@ and are estimates for this layout.
 
 The timing models carry the tree as the clock pins' minimum and maximum
 clock-tree paths, listed below for the rising edge. The figures come from
-release 1.1's timing models (run-25, the same in run-26), since the views of
-runs 30 and 31 are not written (section 10). The minimum is the macros'
+run-30's timing models. The minimum is the macros'
 early tree, and the maximum the latest register. The models take no OCV
 derate and an ideal edge at the pin, so these figures lie below the mean
 arrivals above, which include the constraints' driver at the pin (about 36 ps
@@ -297,9 +295,9 @@ at SS) and the 5% derate.
 =========  ==========================  ==========================
 Corner     ``clk`` min / max (ps)      ``pclk`` min / max (ps)
 =========  ==========================  ==========================
-SS         246.7 / 415.9               79.2 / 91.7
-TT         197.1 / 320.8               61.3 / 71.3
-FF         168.6 / 267.9               51.1 / 59.6
+SS         237.4 / 437.1               57.7 / 66.1
+TT         191.9 / 336.0               44.6 / 51.1
+FF         164.9 / 278.3               37.1 / 42.4
 =========  ==========================  ==========================
 
 The clock tree must not be rebuilt or buffered inside the block. The 18
@@ -577,12 +575,10 @@ timed at the top level.
 9.2  Differences between revisions
 ----------------------------------
 
-Revisions A and B differ as listed below. The slack of runs 30 and 31 is the
-flow's own timing of each final database, with the extraction of the routed
-ECO, since their whole sign-off runs had not ended when these notes were
-written. The flow reports setup and hold at SS and FF only. Slack rests on
-the macros' typical-only Liberty, so it is an estimate, as are the power and
-the drop (section 3.3).
+Revisions A and B differ as listed below. The slack of runs 30 and 31 is
+sign-off's own timing of each final database, the worst of both modes. Slack
+rests on the macros' typical-only Liberty, so it is an estimate, as are the
+power and the drop (section 3.3).
 
 ==================================  =====================  ==========================
 Item                                Revision A (run-30)    Revision B (run-31)
@@ -595,31 +591,17 @@ cells touched against revision A                           124 of 83,285 (0.15%)
                                                            swaps to SLVT, against at
                                                            most 4%
 SLVT cells                          695 of 83,285 (0.8%)   819 of 83,285 (1.0%)
-setup slack at SS and FF, flow      +25.4 and +200.4 ps    +8.5 and +182.4 ps
-hold slack at SS and FF, flow       +9.5 and -10.4 ps      +9.5 and -10.4 ps
+setup slack at SS, TT and FF        +25.4, +164.6 and      +8.5, +146.6 and
+                                    +200.3 ps              +182.2 ps
+hold slack at SS, TT and FF         +9.5, +8.7 and         +9.5, +8.7 and
+                                    +5.1 ps                +5.1 ps
 ==================================  =====================  ==========================
 
-Run-30's worst hold at FF is one scan input, ``u_addr/l3_index1[13]/SI``
-from ``scan_in[5]``. The flow times the input ports with 25 ps more hold than
-their budgets, so that endpoint has about +14.6 ps against the budget that
-sign-off uses. Run-31 has the same worst hold at FF, and the flow's reports
-of run-31 do not name its endpoint. In run-30's routed ECO no pin was over
-310 ps at SS on the extracted wires, against the Liberty limit of 320 ps.
-Revision B keeps the same wires and only gives some drivers a faster Vt.
-Sign-off's slew check of both runs had not ended.
-
-Sign-off's worst slack of both modes is known only for release 1.1's layout,
-and it is listed below as an estimate for this layout (run-25 and run-26,
-from the RTL before the outstanding-read repair).
-
-==================================  =====================  ==========================
-Release 1.1 sign-off                Revision A (run-25)    Revision B (run-26)
-==================================  =====================  ==========================
-setup slack at SS, TT and FF        +33.6, +167.2 and      +10.2, +149.1 and
-                                    +212.2 ps              +194.2 ps
-hold slack at SS, TT and FF         +2.7, +6.1 and         +2.7, +6.1 and
-                                    +4.5 ps                +4.5 ps
-==================================  =====================  ==========================
+The flow times the input ports with 25 ps more hold than their budgets, so
+its own worst hold at FF, -10.4 ps at the scan input
+``u_addr/l3_index1[13]/SI`` from ``scan_in[5]``, stands at +5.1 ps or more
+in sign-off's timing. Sign-off's electrical check passed in both runs, with no
+pin over the Liberty transition limit of 320 ps at SS.
 
 Revision C would run at 1.2 GHz (833.3 ps) with 27 ps of setup and 8 ps of
 hold uncertainty and the budgets of section 9.1. It has no layout on the
@@ -635,12 +617,8 @@ current RTL, so it has no figures here.
 ``make views`` writes the views of each revision into ``build/views/reva``
 and ``build/views/revb``, from revision A's final database and from revision
 B's last ECO round. Revision C's views go into ``build/views/revc`` once its
-rounds have run. The views of runs 30 and 31 are not written. The
-read-back and model comparison below, and the timing models' clock-tree paths
-in section 5, are therefore those of the views of release 1.1's layout (run-25
-and run-26). That layout was built from the RTL before the outstanding-read
-repair, so its views must not be handed off with the current revisions. The
-files of each revision are listed below.
+rounds have run on the current RTL. The views of revisions A and B below are
+those of run-30 and run-31. The files of each revision are listed below.
 
 +------------------------------+-----------------+------------------------------------------------+
 | File                         | Content         | How it is made                                 |
@@ -699,13 +677,13 @@ vias to the cells' pins, with the macros taken as their LEF pins.
 ``make views-check`` reads every view of both revisions back. The abstract
 and the three timing models are read by OpenROAD and must hold the netlist's
 990 signal ports and the two supplies. Both netlists must link against the
-PDK's cells and the 18 macros with equal instance counts (1,229,285, fill
-included, in run-25). Each SPEF is read onto the netlist, and only drivers of
-nets without a load may be left unannotated (212 in run-25, the unused bits
+PDK's cells and the 18 macros with equal instance counts (1,215,585, fill
+included, in run-30). Each SPEF is read onto the netlist, and only drivers of
+nets without a load may be left unannotated (212 in run-30, the unused bits
 of the bucket gather). Each SDC is read onto the netlist with every object
 matched, and KLayout must find the top cell and the 18 macros in the GDS. The
 stage fails on a truncated abstract and on a constraint naming a missing
-port. Every view of run-25 and run-26 read back, and both fault cases failed
+port. Every view of run-30 and run-31 read back, and both fault cases failed
 the read-back.
 
 10.4  Timing models against flat timing
@@ -715,32 +693,31 @@ the read-back.
 one-instance wrapper under the functional constraints and compares it with
 flat timing of the final database. The port budgets are moved from the
 reference register to the clock pin by that register's flat arrival after
-the pin (392.3 ps early and 445.9 ps late for ``clk`` at SS, 84.9 and
-97.6 ps for ``pclk``, in run-25). The worst slack of each interface in
-revision A (run-25) is listed below, in ps. Revision B (run-26) gives the
-same differences to within 0.1 ps.
+the pin (411.3 ps early and 466.9 ps late for ``clk`` at SS, 64.6 and
+75.2 ps for ``pclk``, in run-30). The worst slack of each interface in
+revision A (run-30) is listed below, in ps.
 
 =========  =======  ======  =======  =======  ==========
 Interface  Side     Check   Flat     Model    Difference
 =========  =======  ======  =======  =======  ==========
-lookup     inputs   setup   84.3     101.5    +17.2
-lookup     inputs   hold    94.0     150.0    +56.0
-lookup     outputs  setup   314.1    325.8    +11.7
-lookup     outputs  hold    171.1    176.2    +5.1
-result     inputs   setup   78.4     97.0     +18.6
-result     inputs   hold    74.1     128.7    +54.6
-result     outputs  setup   362.3    373.7    +11.4
-result     outputs  hold    86.6     91.0     +4.4
-request    inputs   setup   103.2    117.4    +14.2
-request    inputs   hold    55.9     110.8    +54.9
-request    outputs  setup   171.1    181.6    +10.5
-request    outputs  hold    95.3     99.2     +3.9
-response   inputs   setup   39.2     55.1     +15.9
-response   inputs   hold    69.4     126.1    +56.7
-apb        inputs   setup   5043.8   5061.0   +17.2
-apb        inputs   hold    88.0     108.2    +20.2
-apb        outputs  setup   5244.8   5240.0   -4.8
-apb        outputs  hold    141.3    152.7    +11.4
+lookup     inputs   setup   83.7     106.2    +22.5
+lookup     inputs   hold    87.4     143.0    +55.6
+lookup     outputs  setup   324.5    334.4    +9.9
+lookup     outputs  hold    161.2    169.7    +8.5
+result     inputs   setup   74.8     95.1     +20.3
+result     inputs   hold    72.8     127.8    +55.0
+result     outputs  setup   338.9    348.2    +9.3
+result     outputs  hold    81.6     87.7     +6.1
+request    inputs   setup   93.5     111.2    +17.7
+request    inputs   hold    48.9     100.4    +51.5
+request    outputs  setup   153.8    163.5    +9.7
+request    outputs  hold    94.5     102.1    +7.6
+response   inputs   setup   51.1     69.0     +17.9
+response   inputs   hold    69.6     125.4    +55.8
+apb        inputs   setup   5068.7   5083.1   +14.4
+apb        inputs   hold    67.3     86.0     +18.7
+apb        outputs  setup   5264.5   5260.8   -3.7
+apb        outputs  hold    132.8    141.6    +8.8
 =========  =======  ======  =======  =======  ==========
 
 The models are optimistic, most of all for hold at the inputs.
@@ -753,8 +730,8 @@ underated. A model written with the 107.6 ps edge that the constraints'
 driver gives at ``clk`` moved the input hold difference to about +32 ps and
 the input setup difference to about +41 ps, so no single setting makes the
 model agree with flat timing. The models therefore serve floorplanning and
-budgeting at the chip level. The margins below are taken from the comparison
-of run-25 and run-26. The chip's sign-off must time the block's port
+budgeting at the chip level. The margins below cover the comparisons of
+run-25 and run-30. The chip's sign-off must time the block's port
 paths flat, with the netlist and SPEF views, or else keep at least 60 ps of
-hold and 20 ps of setup margin at the block's inputs and 15 ps at its
+hold and 25 ps of setup margin at the block's inputs and 15 ps at its
 outputs when it uses the models.

@@ -135,7 +135,7 @@ Runs 30 and 31, on the RTL of commit 6e37e80:
 | Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | not built on this RTL |
 | `signoff run`, whole | running at this commit: 20 checks passed, among them equiv, lvs, drc, electrical and slack; rtl failed on its random item alone (tool row below) | stopped at 01:03 UTC in its timing audits: 20 checks passed; rtl failed the same way | not run |
 | Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
-| Hand-off views | not written for this layout | not written | not written |
+| Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | not written |
 | Signed off | no | no | no |
 
 Release 1.1 (commit 58e3aba, RTL before the repair) ended with release runs
@@ -167,9 +167,10 @@ Open:
   database in the time of this layout run: the stages of revision A alone
   took 4 h 58 min, against 95 minutes in release 1.1. Revision C of release
   1.1 (run-27) has the stray-bucket defect and is superseded.
-- The hand-off views (`make views`, `views-check`, `views-compare`) were not
-  written for runs 30 and 31, so the view figures of the integration notes
-  are still those of release 1.1's layout.
+- The hand-off views of revisions A and B were written and read back for
+  runs 30 and 31 (`make views-reva views-revb views-check-reva
+  views-check-revb views-check-fault views-compare-reva`), but `make views`
+  as a whole also needs revision C's, which is not built.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
   run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
   Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
@@ -200,8 +201,8 @@ Open:
   attached reads, and neither protocol model sends a lone beat 1.
 - The DRC deck samples 160 of the die's 800 windows in each run, and the
   rest are unchecked.
-- The timing models of release 1.1 were optimistic against flat timing, by
-  up to 19 ps of setup and 57 ps of hold at the inputs, because
+- The timing models are optimistic against flat timing, by up to 22.5 ps of
+  setup and 55.8 ps of hold at the inputs in run-30, because
   `write_timing_model` leaves out the OCV derates. The integration notes
   give the margins to keep, or the chip times the block's ports flat from
   the netlist and SPEF views.
@@ -215,7 +216,7 @@ Open:
   estimates on the safe side (the specification's section 9).
 - The lock holds no limits file of revision B, whose limits are its own.
 - `runs/signoff.csv` still holds the figures of release 1.1's layout, since
-  the whole runs of runs 30 and 31, started with `--record`, had not ended.
+  the whole runs of runs 30 and 31, started with `--record`, did not end.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed at
