@@ -695,7 +695,8 @@ flat timing of the final database. The port budgets are moved from the
 reference register to the clock pin by that register's flat arrival after
 the pin (411.3 ps early and 466.9 ps late for ``clk`` at SS, 64.6 and
 75.2 ps for ``pclk``, in run-30). The worst slack of each interface in
-revision A (run-30) is listed below, in ps.
+revision A (run-30) is listed below, in ps. Revision B (run-31) gives the
+same differences to within 0.1 ps.
 
 =========  =======  ======  =======  =======  ==========
 Interface  Side     Check   Flat     Model    Difference

@@ -178,11 +178,29 @@ run-28 had 15.4 ps. The routed tree spread about as much in both runs at SS
 passes 7 and 8 and ran out of band after 91 clock buffers, where run-28's
 swapped 1,291 buffers.
 
+Hand-off views
+==============
+
+The views of revisions A and B were written from runs 30 and 31 and read
+back (``make views-reva views-revb views-check-reva views-check-revb
+views-check-fault views-compare-reva views-compare-revb``), after revision B's
+whole run was stopped. Every view read back, both fault cases failed the
+read-back, and the SS models were optimistic against flat timing by up to
+22.5 ps of setup and 55.8 ps of hold at the inputs (lookup and response),
+where release 1.1's were by up to 18.6 and 56.7 ps. Revision B's
+differences equal revision A's to within 0.1 ps.
+
+.. code-block:: text
+
+   views-check: natrolite_hpe.v links with 1215585 instances, 18 macros
+   views-check: natrolite_hpe_SS.spef leaves 212 drivers unannotated (0 with a load), 0 partly
+   views-check-reva: every view reads back
+   views-check-fault: both faults fail the read-back
+
 What was not run
 ================
 
 - The rest of both whole runs (above) and their verdicts.
 - Revision C's rounds and sign-off run, on this RTL.
-- The hand-off views, their read-back and the model comparison of runs 30
-  and 31 (``make views``, ``views-check``, ``views-compare``).
+- ``make views`` as a whole, which also writes revision C's views.
 - ``make release``.
