@@ -170,8 +170,7 @@ Open:
 - The hand-off views of revisions A and B were written and read back for
   runs 30 and 31 (`make views-reva views-revb views-check-reva
   views-check-revb views-check-fault views-compare-reva views-compare-revb`),
-  but `make views`
-  as a whole also needs revision C's, which is not built.
+  but `make views` as a whole also needs revision C's, which is not built.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
   run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
   Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
