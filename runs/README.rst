@@ -64,7 +64,9 @@ run-29  b7a3023     ECO        +2.8          0.0           +2.3    n/a       0  
 run-30  6e37e80     placed     -5.3          -0.091        n/a     n/a       n/a    10,790.5 (78,137 cells)
 run-30  6e37e80     global     +36.0         0.0           +10.0   0         n/a    11,534.7 (83,285 cells)
 run-30  6e37e80     ECO        +25.4         0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
+run-30  6e37e80     sign-off   +25.4         0.0           +5.1    0         0      11,759.2 (83,285 cells)
 run-31  6e37e80     ECO        +8.5          0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
+run-31  6e37e80     sign-off   +8.5          0.0           +5.1    0         0      11,759.2 (83,285 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -145,4 +147,6 @@ step of commit 8974fec (record "Runs 30 and 31: one response-context copy
 and transition repair"). Its ECO row's hold is the flow's, at a scan input
 against the flow's own 25 ps port margin; against the port budget that
 sign-off reads the endpoint has about +14.6 ps. Run-31 is revision B's first
-round on run-30's database, timed at 888.9 ps.
+round on run-30's database, timed at 888.9 ps. The sign-off rows are the
+timing and DRC checks of whole runs that did not end (same record, section
+"Whole sign-off runs").
