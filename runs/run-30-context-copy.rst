@@ -178,6 +178,17 @@ run-28 had 15.4 ps. The routed tree spread about as much in both runs at SS
 passes 7 and 8 and ran out of band after 91 clock buffers, where run-28's
 swapped 1,291 buffers.
 
+The ir, routing, goals and levels checks of revision A then ran alone in a
+run of their own (``signoff run signoff/natrolite_hpe.toml --only
+ir,routing,goals,levels``) beside revision A's whole run. The ir check
+passed, with a static drop at SS of 1.58% on VDD (9.93 mV) and 2.10% on VSS
+(13.2 mV) at 121 mW, against 3%:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2077 s
+           note: static, with ideal supplies: VDD at the 66 points of power.sources; VSS at the 72 points of power.sources
+
 Hand-off views
 ==============
 

@@ -80,9 +80,10 @@ sign-off's own timing reports of the whole runs of runs 30 and 31.
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires |
 
-Power, static drop and the power-grid figures of runs 30 and 31 come with
-their whole sign-off runs; release 1.1's were 119.85 mW and 1.55% / 2.08%
-for revision A (run-25) and are not a figure of this layout.
+Revision A's static drop at SS, from a sign-off run of the ir check alone on
+run-30 (`--only ir,routing,goals,levels`), is 1.58% on VDD (9.9 mV) and 2.10%
+on VSS (13.2 mV) at about 121 mW, against a limit of 3%; the power check
+passed in both whole runs, which did not report their figures.
 
 ## Tools
 
