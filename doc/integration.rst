@@ -187,19 +187,19 @@ them.
 
 The drop of each revision at SS is listed below. The power is that of the
 testbench's sustained workload at SS, run at each revision's own clock. The
-limit is 3% per rail, 18.9 mV at 0.63 V. The whole sign-off runs of runs 30
-and 31 did not end, so the figures are those of release 1.1's layout
-(run-19 and run-20), whose netlist has 79,157 cells against run-30's 83,285.
-They are estimates for runs 30 and 31, not measurements of them.
+limit is 3% per rail, 18.9 mV at 0.63 V. Revision A's figures come from
+sign-off's ir check on run-30, run alone. Revision B's ir check did not run
+on run-31, so its row is release 1.1's (run-20), an estimate for this
+layout.
 
 ========  ======  ========  ========  ===============  ===============
 Revision  Run     Clock     Power     VDD drop         VSS drop
 ========  ======  ========  ========  ===============  ===============
-A         run-19  925.9 ps  119.9 mW  1.55% (9.8 mV)   2.08% (13.1 mV)
+A         run-30  925.9 ps  121 mW    1.58% (9.9 mV)   2.10% (13.2 mV)
 B         run-20  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
 ========  ======  ========  ========  ===============  ===============
 
-In both runs and on both rails the worst point is a buffer of the macros'
+In release 1.1, on both rails, the worst point was a buffer of the macros'
 clock tree at (107.676, 291.87) um, north of the last row of feed points.
 
 Sign-off takes each macro at the power of its Liberty and adds the macro's
