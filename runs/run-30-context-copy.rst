@@ -180,8 +180,10 @@ swapped 1,291 buffers.
 
 The ir, routing, goals and levels checks of revision A then ran alone in a
 run of their own (``signoff run signoff/natrolite_hpe.toml --only
-ir,routing,goals,levels``) beside revision A's whole run. The ir check
-passed, with a static drop at SS of 1.58% on VDD (9.93 mV) and 2.10% on VSS
+ir,routing,goals,levels``) beside revision A's whole run. The ir and
+routing checks passed and levels was not applicable. Goals failed only
+because that run had no bench, so it measured none of the goals' figures;
+it is no verdict on the goals. The ir check passed with a static drop at SS of 1.58% on VDD (9.93 mV) and 2.10% on VSS
 (13.2 mV) at 121 mW, against 3%:
 
 .. code-block:: text

@@ -83,7 +83,8 @@ sign-off's own timing reports of the whole runs of runs 30 and 31.
 Revision A's static drop at SS, from a sign-off run of the ir check alone on
 run-30 (`--only ir,routing,goals,levels`), is 1.58% on VDD (9.9 mV) and 2.10%
 on VSS (13.2 mV) at about 121 mW, against a limit of 3%; the power check
-passed in both whole runs, which did not report their figures.
+passed in both whole runs, which did not report their figures, and the
+routing check passed in the same run of its own.
 
 ## Tools
 
