@@ -10,6 +10,7 @@ THREADS ?= 8
 
 include flow/flow.mk
 include scripts/sim_checks.mk
+include scripts/lockstep.mk
 include scripts/layout_checks.mk
 include scripts/path_reports.mk
 include scripts/revb_checks.mk
