@@ -127,8 +127,8 @@ REVC_CONFIG      = signoff/natrolite_hpe_revc.toml
 REVC_SIGNOFF_OUT = build/signoff/natrolite_hpe_revc
 PROJECT_CHECKS   = check-floorplan check-scan check-scan-shift check-xprop check-layout check-clocks \
                    check-floorplan-fault check-scan-fault check-scan-shift-fault check-xprop-fault \
-                   check-layout-fault check-clocks-fault
-REVB_CHECKS      = check-revb check-revb-clocks check-revb-fault
+                   check-layout-fault check-clocks-fault check-lockstep check-lockstep-fault
+REVB_CHECKS      = check-revb check-revb-clocks check-revb-fault check-lockstep-revb
 REVC_ROUND_CHECKS = $(addprefix revc-round-checks,$(REVC_ROUNDS))
 
 # A routed ECO round can take 42 GB of the machine's 47, so the rounds of

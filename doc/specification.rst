@@ -1197,7 +1197,7 @@ The sign-off command checks the testbench on the RTL and the netlists, coverage
 and mutants, equivalence, clock-domain crossings, timing in both modes at the
 slow and fast corners, the electrical limits, the layout, the power grid and
 static IR drop, DRC and LVS. The project's own checks cover the rest, as listed
-below. ``make signoff`` runs the command and then the first six of these
+below. ``make signoff`` runs the command and then the first seven of these
 checks on the final database, each with a fault case that must fail.
 
 +---------------------+----------------------------------------------------------------------------+
@@ -1205,6 +1205,11 @@ checks on the final database, each with a fault case that must fail.
 +=====================+============================================================================+
 | scan shift          | a pattern shifted through each of the 17 chains of the final netlist, with |
 | simulation          | each chain's length and inversion traced from the netlist (Icarus)         |
++---------------------+----------------------------------------------------------------------------+
+| lockstep            | the RTL and the final netlist side by side under 30,000 random cycles of   |
+| simulation          | lookups, back-pressure, buckets, strays, resets and register accesses;     |
+|                     | valids and readies compared every cycle, payloads while qualified          |
+|                     | (Verilator, 2-state, reset-less registers at random start values)          |
 +---------------------+----------------------------------------------------------------------------+
 | four-state          | no control output unknown from the fourth edge after reset, on the         |
 | simulation          | synthesized netlist from an unknown start (Icarus, which cannot read the   |

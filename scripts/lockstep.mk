@@ -113,3 +113,9 @@ check-lockstep-fault:
 	@grep -q '^LOCKSTEP FAIL mismatches=[1-9]' $(LOCKSTEP_FAULT_DIR)/lockstep.log \
 	  || { echo "check-lockstep-fault: the simulation did not finish with mismatches"; exit 1; }
 	@echo "check-lockstep-fault: failed as it must"
+
+# Revisions B and C, each on its own final netlist
+.PHONY: check-lockstep-revb check-lockstep-revc
+check-lockstep-revb check-lockstep-revc: check-lockstep-%:
+	@$(MAKE) --no-print-directory check-lockstep LOCKSTEP_NETLIST=$(FLOW_BUILD)/$*/final/natrolite_hpe.v \
+	  LOCKSTEP_DIR=$(SIMCHECK_DIR)/lockstep_$*

@@ -11,7 +11,7 @@ REVC_CHECK_DIR   ?= $(FLOW_BUILD)/revc/check
 REVC_REPORTS     ?= $(FLOW_BUILD)/revc/reports
 
 REVC_CHECKS = check-revc check-revc-clocks check-revc-scan \
-              check-revc-fault check-revc-clocks-fault check-revc-scan-fault
+              check-revc-fault check-revc-clocks-fault check-revc-scan-fault check-lockstep-revc
 
 # Revision C has no limit on the count of touched instances. Its touched
 # item fails instead on an added or removed register or clock-tree cell and
