@@ -7,7 +7,12 @@
 # routing. A size round upsizes cells and places them, and routes every signal
 # net again. A capture round swaps the capture registers and what is left on
 # their paths, each swap timed.
-REVC_LEVERS ?= swap size capture
+# The size round routes every signal net again. On run-30's database its
+# first pass took the worst setup slack from -33.7 to -27.3 ps and the two
+# others nothing, and its routing had not ended after 80 minutes at 40 GB,
+# so it is left out of the default and named when wanted:
+# REVC_LEVERS="swap size capture".
+REVC_LEVERS ?= swap capture
 REVC_ROUNDS  = $(shell seq 1 $(words $(REVC_LEVERS)))
 REVC_COMMON  = $(HPE_ROOT)/eco/revc_cells.tcl $(HPE_ROOT)/eco/revc_finish.tcl \
                $(HPE_ROOT)/eco/natrolite_hpe_revc.flow.sdc $(HPE_ROOT)/eco/natrolite_hpe_revc.transport.sdc \
