@@ -139,14 +139,12 @@ REVC_ROUND_CHECKS = $(addprefix revc-round-checks,$(REVC_ROUNDS))
 # therefore go in waves, and a wave starts only when the machine has
 # SIGNOFF_RUN_GB of available memory for each of its runs.
 #
-# Each run's thread count is pinned, since the rtl check of the sign-off
-# command followed it: on 5 threads, revision B's and C's runs each left a
-# register undecided, read the RTL a second time optimised, and failed on
-# start-state differences at the request ports, while the same netlists
-# passed on 7 threads (revisions A and B, release 1.0) and on 10 (revision
-# C, run-24). The counts are those of the passing runs.
+# Each run's thread count is pinned so that runs repeat. The rtl check's
+# random item still differs from run to run: on run-30's database it passed
+# alone and failed in the whole run, both on 7 threads (signoff/pending).
+# Revision C's run takes 7 threads too, so that it fits beside the others.
 SIGNOFF_RUN_GB = 18
-SIGNOFF_WAVES  = $(REVC_CONFIG):$(REVC_SIGNOFF_OUT):10 \
+SIGNOFF_WAVES  = $(REVC_CONFIG):$(REVC_SIGNOFF_OUT):7 \
                  $(CONFIG):$(SIGNOFF_OUT):7+$(REVB_CONFIG):$(REVB_SIGNOFF_OUT):7
 
 # signoff_waves(waves, flags): each wave's runs (CONFIG:OUT:THREADS, joined
@@ -194,7 +192,7 @@ signoff-runs:
 # The release bars on the databases that the last whole run signed off, in
 # the same waves as the whole runs
 RELEASE_OUT     = build/signoff/release
-RELEASE_WAVES   = $(REVC_CONFIG):$(RELEASE_OUT)/natrolite_hpe_revc:10 \
+RELEASE_WAVES   = $(REVC_CONFIG):$(RELEASE_OUT)/natrolite_hpe_revc:7 \
                   $(CONFIG):$(RELEASE_OUT)/natrolite_hpe:7+$(REVB_CONFIG):$(RELEASE_OUT)/natrolite_hpe_revb:7
 
 .PHONY: release
