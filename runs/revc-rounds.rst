@@ -368,3 +368,66 @@ frozen, and its own timing is given in the record "Runs 25 to 27: release
 1.1 from a clean checkout". Revision C's views were written again there on
 run-27's database. Its release run passed every check but the goal of the
 rate at a 1,023-cycle round trip.
+
+9. Run 32: revision C on run-30's database
+==========================================
+
+Run-32 builds revision C again on run-30, revision A of the RTL of commit
+6e37e80, since run-27's revision C holds the RTL from before the stray-bucket
+repair. At 833.3 ps, run-30's database started at -66.2 ps and -58,743.6 ps
+of total negative slack at SS, against -58.0 ps for run-19.
+
+The Vt swap round ran until its sixteenth pass found nothing left to swap.
+The size round was then tried as round 2. Its first pass upsized 64 cells
+and took the worst slack to -27.3 ps, and its next two passes upsized 34
+more for no gain. It then routed every signal net again, as in run-23. The
+router's first pass took 37 minutes and left 27,194 markers. After 80
+minutes the second pass was 40% through, and the router was holding 40 GB
+of the machine's 47, so the round was stopped and its database was not
+kept. Whole sign-off runs could not start beside it. ``REVC_LEVERS`` is now
+swap and capture, and the size round is still built when it is named.
+
+Each of the two rounds took about 18 minutes on 8 threads, with its fill,
+extraction and GDS. The table gives them from the flow's timing of each
+round's own extraction.
+
+=====  ==============================  ========  ==========  ==============  ========  =====  =====
+Round  Lever                           Setup SS  TNS (ps)    Hold SS, FF     Touched   Total  SLVT
+                                       (ps)                  (ps)            in round
+=====  ==============================  ========  ==========  ==============  ========  =====  =====
+start  revision A, run-30              -66.2     -58,743.6   +9.5, -10.4     -         -      0.8%
+1      Vt swap to SLVT, 16 passes      -33.7     -3,209.1    +9.5, -10.4     4,924     4,924  6.75%
+2      capture-register swap, timed    -30.3     -2,371.3    +9.5, -10.4     296       5,220  7.1%
+=====  ==============================  ========  ==========  ==============  ========  =====  =====
+
+The hold figure at FF is the scan input ``u_addr/l3_index1[13]/SI`` against
+the flow's extra 25 ps of port hold margin, as in revision A. All 193
+failing endpoints start at ``u_context/r0_context_flags[1]``. 173 of them
+end at the bucket store's write data registers, and 20 end in the context
+unit itself:
+
+.. code-block:: text
+
+   rank slack (ps)  start unit       end unit         start point / end point
+      1      -30.3  u_context        u_bucket_store   u_context/r0_context_flags[1]$_DFFE_PP_/QN
+                                                      u_bucket_store/g_bank[2].g_lane[1].write_data[230]$_DFFE_PP_/D
+   slack (ps)   launch    cells    wires  cell%  wire%  stages  end point
+        -30.3    504.3    640.5    136.5    82%    18%      21  u_bucket_store/g_bank[2].g_lane[1].write_data[230]$_DFFE_PP_/D
+   flavour                     cells
+   SLVT                          665
+   LVT                             1
+
+The path selects one context's expected and outstanding flags out of 256
+with the registered context number, decides whether the beat is taken, and
+enables 256 bits of bucket write data. Commit 6e37e80 put this lookup on a
+single register copy, and 665 of the 666 cells on the failing paths are
+already SLVT, so neither Vt swaps nor upsizing can recover 30 ps here. The
+lookup would have to be decoded one cycle earlier in the RTL, and that needs
+a new layout of every revision. Revision C's setup miss at SS is listed in
+``signoff/pending`` with this cause.
+
+Revision C after round 2, whose picture equals run-31's because a Vt swap
+changes no shape that the picture shows:
+
+.. image:: images/run32_revc_layout.png
+   :width: 50%

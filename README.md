@@ -28,7 +28,8 @@ grade, made the same way on the same database (`eco/revc.mk`,
 
 The current layout is runs 30 and 31 (record "Runs 30 and 31: one
 response-context copy and transition repair"), built anew from the RTL of
-commit 6e37e80 by the flow in the tree. Every ECO script in the tree is part
+commit 6e37e80 by the flow in the tree, and run-32, revision C's rounds on
+run-30's database (revision C's record, section 9). Every ECO script in the tree is part
 of the build of some revision, so no script of an earlier layout is left
 outside it. The RTL, frozen at commit 0e27259, changed at commits 8efc993
 and b7a3023 for a failing test: a bucket for a read that was presented on
@@ -38,7 +39,9 @@ section 9). Commit 6e37e80 keeps one copy of the response context for both
 flag reads, which is what synthesis made of b7a3023's two. In sign-off's
 timing, revision A of run-30 meets setup by 25.4 ps at SS and hold by 5.1 ps
 at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5 ps at
-SS.
+SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in the flow's
+timing, on a path that the RTL repair made longer and that no Vt or size
+change can shorten.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -62,23 +65,24 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
 routed database at the slow (SS), typical (TT) and fast (FF) corners, from
-sign-off's own timing reports of the whole runs of runs 30 and 31.
+sign-off's own timing reports of the whole runs of runs 30 and 31, and for
+revision C from the flow's timing of run-32's extraction.
 
-| Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) |
-|---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF |
-| Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes |
-| Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) |
-| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs |
-| Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 |
-| Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same |
-| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same |
-| Cells | about 50,000 planned | 83,285 placed standard cells without fill, taps and decap (77,734 after synthesis) | 124 cells swapped to SLVT (0.15%), at most 4% |
-| SLVT share | at most 25% (plan: 15%) | 0.8% | 1.0% |
-| Utilization | 52% on the routed design | 52.2% (project layout check) | 52.2% |
-| Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged |
-| Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires |
+| Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) | Revision C (1.2 GHz, run-32) |
+|---|---|---|---|---|
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS | -30.3 ps at SS (193 endpoints, pending); 833.3 ps and 27 ps |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, -10.4 ps at FF against the flow's extra 25 ps of port hold margin |
+| Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes | not judged yet |
+| Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) | tree unchanged; not measured yet |
+| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs | not measured yet |
+| Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 | 3.998 |
+| Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same | the same |
+| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same | 16 bench items, 24 of 24 gate-level items and coverage pass in run-32's sign-off run |
+| Cells | about 50,000 planned | 83,285 placed standard cells without fill, taps and decap (77,734 after synthesis) | 124 cells swapped to SLVT (0.15%), at most 4% | 5,220 cells swapped to SLVT (6.3%), no limit |
+| SLVT share | at most 25% (plan: 15%) | 0.8% | 1.0% | 7.1% |
+| Utilization | 52% on the routed design | 52.2% (project layout check) | 52.2% | 52.2% |
+| Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged | unchanged |
+| Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires | the same database's wires |
 
 Revision A's static drop at SS, from a sign-off run of the ir check alone on
 run-30 (`--only ir,routing,goals,levels`), is 1.58% on VDD (9.9 mV) and 2.10%
@@ -104,8 +108,8 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make signoff-runs` | the whole sign-off runs alone on databases already built; `SIGNOFF_WAVES` picks them (`CONFIG:OUT:THREADS`, joined by `+` within a wave) |
 | `make final` | revision A to the final database, netlist, parasitics and GDS under `build/flow/final/` |
 | `make revb` | revision A, then revision B's ECO rounds (`eco/`), each with fill, extraction and GDS; revision B's views end in `build/flow/revb/final/` |
-| `make revc` | revision A, then revision C's ECO rounds (`eco/revc.mk`: Vt swap, upsizing with every signal net routed again, capture-register swap), each with fill, extraction and GDS; revision C's views end in `build/flow/revc/final/` |
-| `make revc-round-checks1` (2, 3) | one round of revision C: its equivalence and frozen structure by `signoff run --only equiv,frozen`, path reports of both modes (setup at SS, hold at SS, TT and FF) on its own extraction, and `check-revc` against revision A |
+| `make revc` | revision A, then revision C's ECO rounds (`eco/revc.mk`: Vt swap, then capture-register swap; `REVC_LEVERS="swap size capture"` puts the upsizing round with every signal net routed again between them), each with fill, extraction and GDS; revision C's views end in `build/flow/revc/final/` |
+| `make revc-round-checks1` (2) | one round of revision C: its equivalence and frozen structure by `signoff run --only equiv,frozen`, path reports of both modes (setup at SS, hold at SS, TT and FF) on its own extraction, and `check-revc` against revision A |
 | `make views` | each revision's abstract LEF, SS, TT and FF timing models, netlists with and without supply pins, SPEF by corner, constraints of both modes and GDS under `build/views/`, then `make views-check` |
 | `make views-check` | reads every view back (LEF and Liberty in OpenROAD, both netlists linked, each SPEF and SDC read onto the netlist, the GDS in KLayout); `views-check-fault` must fail on a truncated LEF and on a constraint naming a missing port |
 | `make views-compare` | each revision's SS timing model in a one-instance wrapper against flat timing of its final database, worst slack by interface |
@@ -113,7 +117,8 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make bench` | the bench on the RTL, as sign-off runs it |
 | `make bench-sc4` | the whole bench on a copy of the top with four slot comparators |
 | `make model` | the two protocol models (outside CI) |
-| `make check-layout check-clocks check-scan check-scan-shift check-xprop check-floorplan` | the project's own checks; each has a `-fault` twin that must fail |
+| `make check-layout check-clocks check-scan check-scan-shift check-xprop check-floorplan check-lockstep` | the project's own checks; each has a `-fault` twin that must fail |
+| `make check-lockstep-revb check-lockstep-revc` | the lockstep simulation of the RTL against revision B's and C's final netlists |
 | `make check-revb check-revb-clocks` | revision B against revision A: touched instances, SLVT share, power grid on every layer, keep-out, register skew and macro lead; `check-revb-fault` must fail |
 | `make check-revc check-revc-clocks check-revc-scan` | revision C against revision A: touched instances by kind with no register or clock-tree cell added or removed, macros and their places, SLVT share, power grid on every layer, keep-out, register skew, macro lead and the scan chains; each has a `-fault` twin that must fail |
 | `make shift-timing` | setup and hold in mode `shift` on the final database |
