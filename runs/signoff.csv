@@ -1,34 +1,42 @@
 name,figure,value
 natrolite_hpe,bench_cycles_per_lookup,3.998
+natrolite_hpe,bench_rt1019_cycles_per_lookup,4
+natrolite_hpe,bench_rt1020_cycles_per_lookup,4.004
+natrolite_hpe,bench_rt1020e_cycles_per_lookup,4
+natrolite_hpe,bench_rt1021e_cycles_per_lookup,4.004
 natrolite_hpe,bench_rt1023_cycles_per_lookup,4.016
-natrolite_hpe,cell_area_um2,10989.4
+natrolite_hpe,cell_area_um2,11534.7
 natrolite_hpe,core_area_um2,76030.6
 natrolite_hpe,die_area_um2,77236.7
-natrolite_hpe,excepted_endpoints,11730
+natrolite_hpe,excepted_endpoints,12756
 natrolite_hpe,exceptions,10
-natrolite_hpe,hold_slack_ns,0.002697
+natrolite_hpe,hold_slack_ns,0.005061
 natrolite_hpe,max_delays_ns,10.9259
 natrolite_hpe,period_ns,0.9259
-natrolite_hpe,power_mw,119.853
-natrolite_hpe,setup_slack_ns,0.033578
-natrolite_hpe,synth_cells,73411
-natrolite_hpe,timed_endpoints,60384
-natrolite_hpe,wire_length_um,967823
+natrolite_hpe,power_mw,121.084
+natrolite_hpe,setup_slack_ns,0.025431
+natrolite_hpe,synth_cells,77716
+natrolite_hpe,timed_endpoints,62504
+natrolite_hpe,wire_length_um,996133
 natrolite_hpe_revb,bench_cycles_per_lookup,3.998
+natrolite_hpe_revb,bench_rt1019_cycles_per_lookup,4
+natrolite_hpe_revb,bench_rt1020_cycles_per_lookup,4.004
+natrolite_hpe_revb,bench_rt1020e_cycles_per_lookup,4
+natrolite_hpe_revb,bench_rt1021e_cycles_per_lookup,4.004
 natrolite_hpe_revb,bench_rt1023_cycles_per_lookup,4.016
-natrolite_hpe_revb,cell_area_um2,10989.4
+natrolite_hpe_revb,cell_area_um2,11534.7
 natrolite_hpe_revb,core_area_um2,76030.6
 natrolite_hpe_revb,die_area_um2,77236.7
-natrolite_hpe_revb,excepted_endpoints,11730
+natrolite_hpe_revb,excepted_endpoints,12756
 natrolite_hpe_revb,exceptions,10
-natrolite_hpe_revb,hold_slack_ns,0.002697
+natrolite_hpe_revb,hold_slack_ns,0.005061
 natrolite_hpe_revb,max_delays_ns,10.8889
 natrolite_hpe_revb,period_ns,0.8889
-natrolite_hpe_revb,power_mw,123.508
-natrolite_hpe_revb,setup_slack_ns,0.010235
-natrolite_hpe_revb,synth_cells,73411
-natrolite_hpe_revb,timed_endpoints,60384
-natrolite_hpe_revb,wire_length_um,967823
+natrolite_hpe_revb,power_mw,124.798
+natrolite_hpe_revb,setup_slack_ns,0.00846
+natrolite_hpe_revb,synth_cells,77716
+natrolite_hpe_revb,timed_endpoints,62504
+natrolite_hpe_revb,wire_length_um,996133
 natrolite_hpe_revc,bench_cycles_per_lookup,3.998
 natrolite_hpe_revc,bench_rt1023_cycles_per_lookup,4.016
 natrolite_hpe_revc,cell_area_um2,10989.6
