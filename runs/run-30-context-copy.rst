@@ -210,10 +210,56 @@ differences equal revision A's to within 0.1 ps.
    views-check-reva: every view reads back
    views-check-fault: both faults fail the read-back
 
+Whole runs to their verdicts
+============================
+
+The rtl check alone (``signoff run --only rtl``, 7 threads, signoff 1.6d)
+then passed all 7 items on both databases, with 175 compare points left to
+its random cycles, so the pending row of its random item was taken out. Both
+whole runs were started again with ``--record`` on 7 threads each, revision
+A's at 04:53 UTC and revision B's at 04:57 UTC, and both ended after three
+hours. The rtl check's random item failed again in both, with the same 11
+differences at ``req_addr`` in cycle 0 after the RTL was read a second time
+optimised and 172 points were left undecided. The pending row had been taken
+out before the runs started, so both runs ended SIGNOFF FAIL on that item
+alone. The row is listed again in ``signoff/pending`` with a reason that
+starts with 'tool:', and the project's lockstep simulation of the RTL
+against the final netlist (``make check-lockstep``) stands in for the item:
+
+.. code-block:: text
+
+   SIGNOFF FAIL natrolite_hpe (not signed off): 26 passed; failed: rtl; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL natrolite_hpe_revb (not signed off): 27 passed; failed: rtl; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed, among them drc, lvs, electrical, slack, clocks,
+sdc, constrained, exceptions, ir and routing, and the goals left open are
+the three rates under their pending rows. In revision A's run the timing audits at SS
+took 47 minutes for mode shift and 45 for mode func, one after the other. ``runs/signoff.csv`` now
+holds both runs' figures, and its rows of revision C are still run-24's:
+
+================================  ====================  ====================
+Figure                            Run-30 (A)            Run-31 (B)
+================================  ====================  ====================
+setup slack SS / TT / FF (ps)     +25.4 / +164.6 /      +8.5 / +146.6 /
+                                  +200.3                +182.2
+hold slack SS / TT / FF (ps)      +9.5 / +8.7 / +5.1    +9.5 / +8.7 / +5.1
+register skew, latency (ps)       28.6, 472.6           28.6, 472.6
+static drop VDD / VSS at SS       1.58% / 2.10%         1.63% / 2.17%
+power at SS (mW)                  121.1                 124.8
+================================  ====================  ====================
+
+The lockstep simulation ran on both final netlists, and its fault case, one
+AO21x1 in the hash path swapped for an OA21x2, failed with 5,780
+mismatches:
+
+.. code-block:: text
+
+   LOCKSTEP PASS cycles=32655 lookups=3097 results=2941 reads=5533 apb=234
+   LOCKSTEP FAIL mismatches=5780 errors=0 cycles=32655 lookups=3097 results=2941 reads=5533 apb=234
+   check-lockstep-fault: failed as it must
+
 What was not run
 ================
 
-- The rest of both whole runs (above) and their verdicts.
-- Revision C's rounds and sign-off run, on this RTL.
-- ``make views`` as a whole, which also writes revision C's views.
-- ``make release``.
+- ``make release``, since a whole run fails.
+- Revision C's rounds, checks and runs are in revision C's record, section 9.

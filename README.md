@@ -84,11 +84,9 @@ revision C from the flow's timing of run-32's extraction.
 | Outline | about 1.3:1, die at most 77,300 um2 | die 244.08 x 316.44 um (77,237 um2) | unchanged | unchanged |
 | Routing | no DRC marker, signals on M7 and below | 0 router markers | the same database's wires | the same database's wires |
 
-Revision A's static drop at SS, from a sign-off run of the ir check alone on
-run-30 (`--only ir,routing,goals,levels`), is 1.58% on VDD (9.9 mV) and 2.10%
-on VSS (13.2 mV) at about 121 mW, against a limit of 3%; the power check
-passed in both whole runs, which did not report their figures, and the
-routing check passed in the same run of its own.
+The static drop at SS in the whole runs is 1.58% on VDD (9.9 mV) and 2.10% on
+VSS (13.2 mV) at 121.1 mW in revision A, and 1.63% and 2.17% (13.7 mV) at
+124.8 mW in revision B, against a limit of 3%.
 
 ## Tools
 
@@ -128,21 +126,22 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 their inputs changes. Revision A of run-30 took 4 h 58 min to GDS on 8
 threads, most of it in the setup repair after the tree (92 minutes for the
 stage) and in detailed routing (2 h 2 min, eight passes, up to 37 GB), and
-revision B's round 12 minutes (record of runs 30 and 31). In release 1.1
-revision C's rounds took about 85 minutes and a whole sign-off run about an
-hour. Two whole runs side by side held up to 36 GB; three ran out of memory,
+revision B's round 12 minutes (record of runs 30 and 31), and revision C's
+two rounds 36 minutes (run-32). A whole sign-off run of this layout takes
+three hours on 7 threads, most of it in checks that run one at a time. Two
+whole runs side by side held up to 36 GB; three ran out of memory,
 so `make signoff` and `make release` run them in waves.
 
 ## Status
 
-Runs 30 and 31, on the RTL of commit 6e37e80:
+Runs 30 to 32, on the RTL of commit 6e37e80:
 
-| | Revision A (run-30) | Revision B (run-31) | Revision C |
+| | Revision A (run-30) | Revision B (run-31) | Revision C (run-32) |
 |---|---|---|---|
-| Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | not built on this RTL |
-| `signoff run`, whole | running at this commit: 20 checks passed, among them equiv, lvs, drc, electrical and slack; rtl failed on its random item alone (tool row below) | stopped at 01:03 UTC in its timing audits: 20 checks passed; rtl failed the same way | not run |
-| Project checks and fault cases | all pass; every fault case fails as it must | all pass; the fault case fails as it must | not run |
-| Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | not written |
+| Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | rounds 1 and 2 (5,220 Vt swaps); -30.3 ps at SS in the flow's timing |
+| `signoff run`, whole | SIGNOFF FAIL: 26 checks passed, rtl failed on its random item alone (tool row below), goals open | SIGNOFF FAIL: 27 checks passed, rtl failed the same way, goals open | stopped twice by the memory guard beside the other runs, after 16 and 17 checks had passed; no verdict |
+| Project checks and fault cases | all pass, lockstep included; every fault case fails as it must | all pass; the fault case fails as it must | check-revc and lockstep pass; see the open items |
+| Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | see the open items |
 | Signed off | no | no | no |
 
 Release 1.1 (commit 58e3aba, RTL before the repair) ended with release runs
@@ -152,32 +151,33 @@ alone (28 checks passed in revision A, 29 in B and C), and release 1.0
 
 Open:
 
-- The whole sign-off runs of runs 30 and 31 did not end, so neither has a
-  verdict and `runs/signoff.csv` is not renewed. Each passed 20 checks and
-  failed rtl, and then spent its time in the timing audits at SS, which run
-  one mode at a time on one thread for about an hour each, with ir,
-  routing, clocks, sdc, constrained, exceptions, levels, goals, faults and
-  record still to report. Revision B's run was stopped at 01:03 UTC, when
-  neither run could end in the session, and revision A's was still running
-  at this commit. A whole run of this layout therefore takes more than
-  three hours here, against about one hour in release 1.1. The rtl check's registers and macros items and the electrical
-  check, which failed in runs 28 and 29, pass in both.
-- tool: the rtl check's random item fails in runs 30 and 31: 11
-  differences, all at `req_addr` in cycle 0. The check left 172 registers
-  undecided (among them `u_issue.req_addr`), read the RTL a second time
-  optimised, and compared the power-up state of reset-less registers, which
-  its own description says it does not judge. Its registers and macros
-  items passed, and so did equiv and gatesim. No own check compares the RTL
-  and the final netlist cycle by cycle in its place (`signoff/pending`).
-- Revision C is not built on the current RTL. Its ECO rounds (`make revc`)
-  start from revision A's routed database, and they did not run on run-30's
-  database in the time of this layout run: the stages of revision A alone
-  took 4 h 58 min, against 95 minutes in release 1.1. Revision C of release
-  1.1 (run-27) has the stray-bucket defect and is superseded.
-- The hand-off views of revisions A and B were written and read back for
-  runs 30 and 31 (`make views-reva views-revb views-check-reva
-  views-check-revb views-check-fault views-compare-reva views-compare-revb`),
-  but `make views` as a whole also needs revision C's, which is not built.
+- tool: the rtl check's random item is not repeatable in signoff 1.6d. Run
+  alone on 7 threads it passed all 7 items on the databases of runs 30 and
+  31, so its pending row was taken out. In the whole runs that followed, on
+  the same 7 threads, it read the RTL a second time optimised, left 172
+  points undecided, and reported 11 differences, all at `req_addr` in cycle
+  0, the power-up state of reset-less registers that its own description
+  says it does not judge. Both whole runs therefore ended SIGNOFF FAIL on
+  that item alone, and the row is back in `signoff/pending`. The registers
+  and macros items passed, and so did equiv and gatesim. The project's
+  lockstep simulation (`make check-lockstep`), the RTL and the final netlist
+  side by side on 30,000 random cycles, stands in and passes on all three
+  revisions' netlists, and its fault case fails.
+- Revision C misses 1.2 GHz by 30.3 ps at SS in the flow's timing of
+  run-32 (193 endpoints, `signoff/pending`). Every failing path starts at
+  the response context register, whose flag lookup out of 256 contexts
+  enables the bucket store's write data, and 665 of the 666 cells on those
+  paths are already SLVT. Closing it needs the lookup decoded one cycle
+  earlier in the RTL and a new layout of every revision. The size round
+  was left out of `make revc`'s default after it gained 6.4 ps before a
+  full reroute that had not ended after 80 minutes at 40 GB.
+- Revision C's whole sign-off run has no verdict. Beside revisions A's and
+  B's runs, a guard that protects them stopped it twice when the machine's
+  free memory fell under 2.5 GB, after 16 and then 17 checks had passed
+  (among them equiv, frozen, bench, gatesim, mutants, lvs, grid and
+  macros). A whole run takes three hours here, two of them in checks that
+  run one at a time. `runs/signoff.csv` still holds run-24's figures for
+  revision C.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
   run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
   Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
@@ -190,13 +190,6 @@ Open:
   revision (`signoff/pending`). No design with registered ports can meet
   it, and the locked goal's comment calls the run a constant 1,023-cycle
   round trip, though each lookup's second read takes 1,024 cycles there.
-- tool: the sign-off command's rtl check followed its thread count in
-  release 1.1. On 5 threads, revisions B's and C's whole runs left one
-  register more undecided, read the RTL a second time optimised, and failed
-  on start-state differences at the request address in cycle 0, while the
-  same netlists passed on 7 and 10 threads. The Makefile pins those counts
-  (7 for revisions A and B, 10 for C), and runs 30 and 31 ran on them but
-  failed the same way (item above); the command is not changed.
 - `test=workload` draws round trips of 8 to 1,000 cycles, but buckets queue
   for the response port, so the round trips seen in its measured window run
   from 15 to 3,763 cycles. Its rate of 3.998 is therefore not a measurement
@@ -222,8 +215,10 @@ Open:
   therefore counted twice in the power and in the static drop, so both are
   estimates on the safe side (the specification's section 9).
 - The lock holds no limits file of revision B, whose limits are its own.
-- `runs/signoff.csv` still holds the figures of release 1.1's layout, since
-  the whole runs of runs 30 and 31, started with `--record`, did not end.
+- The lockstep simulation is 2-state and zero-delay, runs one seed, and
+  compares payloads only while their valid is asserted, so it sees nothing
+  of unknown values or timing, which the four-state simulation and sign-off
+  timing cover.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed at
