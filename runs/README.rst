@@ -67,6 +67,7 @@ run-30  6e37e80     ECO        +25.4         0.0           -10.4   n/a       0  
 run-30  6e37e80     sign-off   +25.4         0.0           +5.1    0         0      11,759.2 (83,285 cells)
 run-31  6e37e80     ECO        +8.5          0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
 run-31  6e37e80     sign-off   +8.5          0.0           +5.1    0         0      11,759.2 (83,285 cells)
+run-32  fd53a17     ECO        -30.3         -2.371        -10.4   n/a       0      11,759.2 (83,285 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -148,5 +149,10 @@ and transition repair"). Its ECO row's hold is the flow's, at a scan input
 against the flow's own 25 ps port margin; against the port budget that
 sign-off reads the endpoint has about +14.6 ps. Run-31 is revision B's first
 round on run-30's database, timed at 888.9 ps. The sign-off rows are the
-timing and DRC checks of whole runs that did not end (same record, section
-"Whole sign-off runs").
+whole runs of the same record's section "Whole runs to their verdicts",
+which ended SIGNOFF FAIL on the rtl check's random item alone.
+
+Note 13: run-32 is revision C's two rounds on run-30's database, timed at
+833.3 ps with 27 ps of uncertainty (record "Revision C: timing ECO rounds at
+1.2 GHz", section 9). Its hold is the flow's, as in note 12. Its whole
+sign-off run has no verdict, so it has no sign-off row.
