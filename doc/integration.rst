@@ -21,12 +21,13 @@ the round places again. The two revisions share the outline, pins, macros,
 keep-out, power grid and clock tree, so either can take the same place in the
 chip floorplan. The APB clock and scan shift run at 100 MHz in both.
 
-Revision C is a planned 1.2 GHz grade, made by ECO rounds on the same routed
-database. It has not been built on the current RTL, so it has no layout,
-sign-off run or views, and these notes give only its clock and constraints.
-The revision C of release 1.1 (run-27) must not be used, because its RTL
-takes a bucket for a read not yet accepted on ``req_`` as that read's
-response.
+Revision C is the 1.2 GHz grade, made by two ECO rounds on the same routed
+database (run-32), which swap 5,220 standard cells to SLVT. It misses setup
+at SS by 30.3 ps in the flow's timing and has no sign-off verdict, so it is
+not fit for use. Its views are written so that a chip floorplan can be tried
+with it. The revision C of release 1.1 (run-27) must not be used, because
+its RTL takes a bucket for a read not yet accepted on ``req_`` as that
+read's response.
 
 The port protocols are given in the Natrolite-HPE Interface document, and the
 design, floorplan and clocking in the Natrolite-HPE Specification. Every figure
@@ -603,9 +604,12 @@ its own worst hold at FF, -10.4 ps at the scan input
 in sign-off's timing. Sign-off's electrical check passed in both runs, with no
 pin over the Liberty transition limit of 320 ps at SS.
 
-Revision C would run at 1.2 GHz (833.3 ps) with 27 ps of setup and 8 ps of
-hold uncertainty and the budgets of section 9.1. It has no layout on the
-current RTL, so it has no figures here.
+Revision C runs at 1.2 GHz (833.3 ps) with 27 ps of setup and 8 ps of hold
+uncertainty and the budgets of section 9.1. In the flow's timing of run-32
+it misses setup at SS by 30.3 ps on 193 endpoints, all behind the response
+context register, and meets hold at SS by 9.5 ps. Its register skew (28.6
+ps) and macro clock lead (75.4 ps or more) equal revision A's, since the
+clock tree is unchanged.
 
 ==================
 10  Hand-off views
@@ -614,11 +618,11 @@ current RTL, so it has no figures here.
 10.1  Files
 -----------
 
-``make views`` writes the views of each revision into ``build/views/reva``
-and ``build/views/revb``, from revision A's final database and from revision
-B's last ECO round. Revision C's views go into ``build/views/revc`` once its
-rounds have run on the current RTL. The views of revisions A and B below are
-those of run-30 and run-31. The files of each revision are listed below.
+``make views`` writes the views of each revision into ``build/views/reva``,
+``build/views/revb`` and ``build/views/revc``, from revision A's final
+database and from the last ECO round of revisions B and C. The views below
+are those of runs 30, 31 and 32. The files of each revision are listed
+below.
 
 +------------------------------+-----------------+------------------------------------------------+
 | File                         | Content         | How it is made                                 |
@@ -696,7 +700,9 @@ reference register to the clock pin by that register's flat arrival after
 the pin (411.3 ps early and 466.9 ps late for ``clk`` at SS, 64.6 and
 75.2 ps for ``pclk``, in run-30). The worst slack of each interface in
 revision A (run-30) is listed below, in ps. Revision B (run-31) gives the
-same differences to within 0.1 ps.
+same differences to within 0.1 ps. Revision C (run-32) gives the same to
+within 0.1 ps too, except the lookup inputs' hold, where the model is 57.3 ps
+optimistic.
 
 =========  =======  ======  =======  =======  ==========
 Interface  Side     Check   Flat     Model    Difference

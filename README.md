@@ -73,8 +73,8 @@ revision C from the flow's timing of run-32's extraction.
 | Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS | -30.3 ps at SS (193 endpoints, pending); 833.3 ps and 27 ps |
 | Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, -10.4 ps at FF against the flow's extra 25 ps of port hold margin |
 | Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes | not judged yet |
-| Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) | tree unchanged; not measured yet |
-| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs | not measured yet |
+| Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) | 28.6 ps at SS (tree unchanged) |
+| Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 | 3.998 |
 | Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same | the same |
 | Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same | 16 bench items, 24 of 24 gate-level items and coverage pass in run-32's sign-off run |
@@ -140,8 +140,8 @@ Runs 30 to 32, on the RTL of commit 6e37e80:
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | rounds 1 and 2 (5,220 Vt swaps); -30.3 ps at SS in the flow's timing |
 | `signoff run`, whole | SIGNOFF FAIL: 26 checks passed, rtl failed on its random item alone (tool row below), goals open | SIGNOFF FAIL: 27 checks passed, rtl failed the same way, goals open | stopped twice by the memory guard beside the other runs, after 16 and 17 checks had passed; no verdict |
-| Project checks and fault cases | all pass, lockstep included; every fault case fails as it must | all pass; the fault case fails as it must | check-revc and lockstep pass; see the open items |
-| Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | see the open items |
+| Project checks and fault cases | all pass, lockstep included; every fault case fails as it must | all pass; the fault case fails as it must | check-revc, check-revc-clocks, check-revc-scan and lockstep pass |
+| Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | written from run-32; every view reads back |
 | Signed off | no | no | no |
 
 Release 1.1 (commit 58e3aba, RTL before the repair) ended with release runs
