@@ -39,7 +39,7 @@ section 9). Commit 6e37e80 keeps one copy of the response context for both
 flag reads, which is what synthesis made of b7a3023's two. In sign-off's
 timing, revision A of run-30 meets setup by 25.4 ps at SS and hold by 5.1 ps
 at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5 ps at
-SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in the flow's
+SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in sign-off's
 timing, on a path that the RTL repair made longer and that no Vt or size
 change can shorten.
 
@@ -66,13 +66,14 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 Each figure names the run that made it (`runs/`). Timing is the extracted
 routed database at the slow (SS), typical (TT) and fast (FF) corners, from
 sign-off's own timing reports of the whole runs of runs 30 and 31, and for
-revision C from the flow's timing of run-32's extraction.
+revision C of a sign-off run of its timing and layout checks alone on
+run-32 (`--only parasitics,corners,slack,electrical,drc,routing,power,ir`).
 
 | Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) | Revision C (1.2 GHz, run-32) |
 |---|---|---|---|---|
-| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS | -30.3 ps at SS (193 endpoints, pending); 833.3 ps and 27 ps |
-| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, -10.4 ps at FF against the flow's extra 25 ps of port hold margin |
-| Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes | not judged yet |
+| Setup | slack at least 0 at SS; 925.9 ps and 28 ps uncertainty (A), 888.9 ps and 27 ps (B); 5% OCV | +25.4 ps at SS, +164.6 at TT, +200.3 at FF; shift +4588.2 at SS | +8.5 ps at SS, +146.6 at TT, +182.2 at FF; shift +4589.1 at SS | -30.3 ps at SS (193 endpoints, pending), +119.6 at TT, +155.3 at FF; shift +4589.1 at SS; 833.3 ps and 27 ps |
+| Hold | slack at least 0 at SS, TT and FF, both modes | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +8.7 at TT, +5.1 at FF | +9.5 ps at SS, +5.2 at TT, +3.1 at FF |
+| Slew | 320 ps at SS (Liberty) | electrical check passes; no pin over 310 ps in the routed ECO's extraction | electrical check passes | electrical check passes |
 | Register skew | 30 ps at SS (plan) | 28.6 ps at SS (project clock check) | 28.6 ps at SS (tree unchanged) | 28.6 ps at SS (tree unchanged) |
 | Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 | 3.998 |
@@ -138,7 +139,7 @@ Runs 30 to 32, on the RTL of commit 6e37e80:
 
 | | Revision A (run-30) | Revision B (run-31) | Revision C (run-32) |
 |---|---|---|---|
-| Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | rounds 1 and 2 (5,220 Vt swaps); -30.3 ps at SS in the flow's timing |
+| Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | rounds 1 and 2 (5,220 Vt swaps); -30.3 ps at SS |
 | `signoff run`, whole | SIGNOFF FAIL: 26 checks passed, rtl failed on its random item alone (tool row below), goals open | SIGNOFF FAIL: 27 checks passed, rtl failed the same way, goals open | stopped twice by the memory guard beside the other runs, after 16 and 17 checks had passed; no verdict |
 | Project checks and fault cases | all pass, lockstep included; every fault case fails as it must | all pass; the fault case fails as it must | check-revc, check-revc-clocks, check-revc-scan and lockstep pass |
 | Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | written from run-32; every view reads back |
@@ -164,20 +165,22 @@ Open:
   side by side on 30,000 random cycles, stands in and passes on all three
   revisions' netlists, and its fault case fails.
 - Revision C misses 1.2 GHz by 30.3 ps at SS in the flow's timing of
-  run-32 (193 endpoints, `signoff/pending`). Every failing path starts at
-  the response context register, whose flag lookup out of 256 contexts
-  enables the bucket store's write data, and 665 of the 666 cells on those
-  paths are already SLVT. Closing it needs the lookup decoded one cycle
-  earlier in the RTL and a new layout of every revision. The size round
-  was left out of `make revc`'s default after it gained 6.4 ps before a
-  full reroute that had not ended after 80 minutes at 40 GB.
+  run-32 and in sign-off's (193 endpoints, `signoff/pending`). Every
+  failing path starts at the response context register, whose flag lookup
+  out of 256 contexts enables the bucket store's write data, and 665 of the
+  666 cells on those paths are already SLVT. Closing it needs the lookup
+  decoded one cycle earlier in the RTL and a new layout of every revision.
+  The size round was left out of `make revc`'s default after it gained 6.4
+  ps before a full reroute that had not ended after 80 minutes at 40 GB.
 - Revision C's whole sign-off run has no verdict. Beside revisions A's and
-  B's runs, a guard that protects them stopped it twice when the machine's
-  free memory fell under 2.5 GB, after 16 and then 17 checks had passed
-  (among them equiv, frozen, bench, gatesim, mutants, lvs, grid and
-  macros). A whole run takes three hours here, two of them in checks that
-  run one at a time. `runs/signoff.csv` still holds run-24's figures for
-  revision C.
+  B's runs, a memory watchdog run by hand to protect them stopped it twice
+  when the machine's free memory fell under 2.5 GB, after 16 and then 17
+  checks had passed (among them equiv, frozen, bench, gatesim, mutants,
+  lvs, grid and macros). A run of its timing and layout checks alone then
+  passed parasitics, corners, electrical and drc, with slack open on the
+  pending setup miss alone. The clocks, sdc, constrained, exceptions, rtl
+  and record checks have not run on revision C of run-32, and
+  `runs/signoff.csv` still holds run-24's figures for revision C.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
   run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
   Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
