@@ -426,6 +426,54 @@ lookup would have to be decoded one cycle earlier in the RTL, and that needs
 a new layout of every revision. Revision C's setup miss at SS is listed in
 ``signoff/pending`` with this cause.
 
+The project's checks of revision C against revision A passed on run-32
+(``check-revc``, ``check-revc-clocks``, ``check-revc-scan`` and
+``check-lockstep-revc``):
+
+.. code-block:: text
+
+   PASS touched_cells      5220 of 83285 cells, no limit: added 0, removed 0, resized 5220, moved 0, no register or clock-tree cell (1552 in revision A) added or removed, no macro moved
+   PASS slvt_cap           7.1% SLVT (5915 of 83285 cells, fill, taps and decap left out), cap 25% (20821 cells), revision A 0.8%
+   PASS register_skew  clk 28.6 ps across 13161 registers in func (limit 30.0), 17.7 ps without the outer 1%
+   PASS macro_lead     18 macros lead by 75.4 ps or more in func (limit 50.0)
+   PASS coverage               13248 of 13248 scan flip-flops on a chain
+   LOCKSTEP PASS cycles=32655 lookups=3097 results=2941 reads=5533 apb=234
+
+Revision C's whole sign-off run was started twice beside those of
+revisions A and B, and a memory watchdog run by hand to protect them stopped
+it both times when the machine's free memory fell under 2.5 GB, first after
+16 checks had passed and then after 17 (lock, size, design, structure,
+equiv, frozen, bench, coverage, crossings, gatesim, placement, mutants,
+grid, lvs and macros among them). Its timing and layout checks then ran
+alone (``signoff run signoff/natrolite_hpe_revc.toml --only
+parasitics,corners,slack,electrical,drc,routing,power,ir``). Slack is open
+on the pending setup miss alone:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 2451 s
+         fail setup/func/SS: -0.030327 ns (at least 0), u_context/r0_context_flags[1]$_DFFE_PP_/QN to u_bucket_store/g_bank[2].g_lane[1].write_data[230]$_DFFE_PP_/D; 193 of 31006 endpoints miss, by 2.371 ns in all
+   PASS  electrical   13 of 13 items passed, 2440 s
+   PASS  drc          3 of 3 items passed, 2529 s
+
+Sign-off's worst slack of each corner, in ps:
+
+====================  ==========================
+Check                 Run-32 (C, 833.3 ps)
+====================  ==========================
+setup SS / TT / FF    -30.3 / +119.6 / +155.3
+setup in shift, SS    +4589.1
+hold SS / TT / FF     +9.5 / +5.2 / +3.1
+====================  ==========================
+
+The clocks, sdc, constrained, exceptions, rtl and record checks have not
+run on run-32, so revision C has no verdict and ``runs/signoff.csv`` keeps
+run-24's rows for it. Revision C's views were written from run-32 and read
+back (``make views-revc views-check-revc views-compare-revc``). Its SS model
+differs from flat timing as revision A's does, to within 0.1 ps, except the
+hold of the lookup inputs, where it is 57.3 ps optimistic against 55.6 ps in
+revision A.
+
 Revision C after round 2, whose picture equals run-31's because a Vt swap
 changes no shape that the picture shows:
 
