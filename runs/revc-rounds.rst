@@ -428,7 +428,7 @@ a new layout of every revision. Revision C's setup miss at SS is listed in
 
 The project's checks of revision C against revision A passed on run-32
 (``check-revc``, ``check-revc-clocks``, ``check-revc-scan`` and
-``check-lockstep-revc``):
+``check-lockstep-revc``), and each of their fault cases failed as it must:
 
 .. code-block:: text
 
