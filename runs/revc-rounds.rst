@@ -455,8 +455,11 @@ on the pending setup miss alone:
          fail setup/func/SS: -0.030327 ns (at least 0), u_context/r0_context_flags[1]$_DFFE_PP_/QN to u_bucket_store/g_bank[2].g_lane[1].write_data[230]$_DFFE_PP_/D; 193 of 31006 endpoints miss, by 2.371 ns in all
    PASS  electrical   13 of 13 items passed, 2440 s
    PASS  drc          3 of 3 items passed, 2529 s
+   PASS  ir           2 of 2 items passed, 4322 s
+   PASS  routing      6 of 6 items passed, 4705 s
 
-Sign-off's worst slack of each corner, in ps:
+The power and ir checks passed too, with a static drop at SS of 1.73% on
+VDD (10.9 mV) and 2.29% on VSS (14.5 mV) at 131.4 mW. Sign-off's worst slack of each corner, in ps:
 
 ====================  ==========================
 Check                 Run-32 (C, 833.3 ps)

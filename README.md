@@ -87,7 +87,8 @@ run-32 (`--only parasitics,corners,slack,electrical,drc,routing,power,ir`).
 
 The static drop at SS in the whole runs is 1.58% on VDD (9.9 mV) and 2.10% on
 VSS (13.2 mV) at 121.1 mW in revision A, and 1.63% and 2.17% (13.7 mV) at
-124.8 mW in revision B, against a limit of 3%.
+124.8 mW in revision B, and 1.73% and 2.29% (14.5 mV) at 131.4 mW in
+revision C, against a limit of 3%.
 
 ## Tools
 
@@ -177,8 +178,8 @@ Open:
   when the machine's free memory fell under 2.5 GB, after 16 and then 17
   checks had passed (among them equiv, frozen, bench, gatesim, mutants,
   lvs, grid and macros). A run of its timing and layout checks alone then
-  passed parasitics, corners, electrical and drc, with slack open on the
-  pending setup miss alone. The clocks, sdc, constrained, exceptions, rtl
+  passed parasitics, corners, electrical, drc, power, ir and routing, with
+  slack open on the pending setup miss alone. The clocks, sdc, constrained, exceptions, rtl
   and record checks have not run on revision C of run-32, and
   `runs/signoff.csv` still holds run-24's figures for revision C.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
@@ -234,9 +235,8 @@ Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revisions B's and C's touched cells,
 grid, macros and keep-out against revision A), `make signoff` runs them after
-the command. `.ci/run` took 33 minutes on 4 threads, beside the detailed
-routing of run-30, from a clean checkout of commit ab6e1c1 with an empty
-HOME, and passed; its mutant check caught 28 of 30 mutants and 20 of 20
-control mutants. The protocol models (`make model`) pass at the same commit:
+the command. `.ci/run` took 38 minutes on 4 threads from a clean checkout
+of commit df6ab2c with an empty HOME, and passed; its mutant check left
+survivors 21 and 25 alone. The protocol models (`make model`) passed at commit ab6e1c1:
 2,020,050 states for the message model and 977,209 for the pipeline model,
 with no error found.
