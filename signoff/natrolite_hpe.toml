@@ -6,10 +6,8 @@
 include  = ["signoff/natrolite_hpe.limits.toml", "signoff/natrolite_hpe.sources.toml",
             "signoff/natrolite_hpe.common.toml"]
 design   = "design.json"
-# Every tool's time-out is multiplied by 8. In run-30's whole run, beside
-# revision B's, the rtl check's first reading of the RTL ran 55 minutes on
-# patience 4 before the check went on to a second, optimised reading; run
-# alone, the first reading took under 10 minutes and was the one compared.
+# Every tool's time-out is multiplied by 8, since whole runs of this
+# design go side by side and slow each other's tools down.
 patience = 8
 
 # The flow's build folder and its final stage; a run on an earlier database
