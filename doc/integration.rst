@@ -23,8 +23,7 @@ chip floorplan. The APB clock and scan shift run at 100 MHz in both.
 
 Revision C is the 1.2 GHz grade, made by two ECO rounds on the same routed
 database (run-32), which swap 5,220 standard cells to SLVT. It misses setup
-at SS by 30.3 ps in the flow's timing and has no sign-off verdict, so it is
-not fit for use. Its views are written so that a chip floorplan can be tried
+at SS by 30.3 ps in sign-off's timing, so it is not fit for use. Its views are written so that a chip floorplan can be tried
 with it. The revision C of release 1.1 (run-27) must not be used, because
 its RTL takes a bucket for a read not yet accepted on ``req_`` as that
 read's response.
@@ -35,13 +34,14 @@ below names the run that made it. Revision A is run-30, every stage of the
 flow from the RTL of commit 6e37e80 (``make final``), and revision B is
 run-31, the first ECO round on run-30's routed database (``make revb``). The
 round left no setup endpoint under its margin, so revision B has no second
-round. No revision is signed off. The whole sign-off runs of runs 30 and 31
-did not end. Their timing, electrical, LVS and DRC checks passed, and their
-slack is given here. The figures that only the unfinished checks measure
-(power, static drop and port-register arrivals) are those of release 1.1's
-layout, which name its runs (runs 19 and 20), and stand only as estimates
-for this layout. In every revision the RTL misses three goals of the lookup
-rate near the longest round trip (section 7.1).
+round. No revision is signed off. Sign-off's whole runs of revisions A
+(run-30) and C (run-32) ended SIGNOFF OPEN, with nothing failed outside the
+pending list, and revision B's whole run (run-31) ended SIGNOFF FAIL on the
+rtl check's random item alone, a fault of the sign-off command that is on
+the pending list. In each, the timing, electrical, LVS, DRC, power and
+static drop checks passed, except revision C's setup at SS. In every
+revision the RTL misses three goals of the lookup rate near the longest
+round trip (section 7.1).
 
 The main physical figures of the block are listed below.
 
@@ -188,20 +188,20 @@ them.
 
 The drop of each revision at SS is listed below. The power is that of the
 testbench's sustained workload at SS, run at each revision's own clock. The
-limit is 3% per rail, 18.9 mV at 0.63 V. Revision A's figures come from
-sign-off's ir check on run-30, run alone. Revision B's ir check did not run
-on run-31, so its row is release 1.1's (run-20), an estimate for this
-layout.
+limit is 3% per rail, 18.9 mV at 0.63 V. The figures come from sign-off's
+ir check in the whole run of each revision.
 
 ========  ======  ========  ========  ===============  ===============
 Revision  Run     Clock     Power     VDD drop         VSS drop
 ========  ======  ========  ========  ===============  ===============
 A         run-30  925.9 ps  121 mW    1.58% (9.9 mV)   2.10% (13.2 mV)
-B         run-20  888.9 ps  123.5 mW  1.61% (10.1 mV)  2.15% (13.5 mV)
+B         run-31  888.9 ps  124.8 mW  1.63% (10.3 mV)  2.17% (13.7 mV)
+C         run-32  833.3 ps  131.4 mW  1.73% (10.9 mV)  2.29% (14.5 mV)
 ========  ======  ========  ========  ===============  ===============
 
-In release 1.1, on both rails, the worst point was a buffer of the macros'
-clock tree at (107.676, 291.87) um, north of the last row of feed points.
+In runs 30 and 32, on both rails, the worst point is a buffer of the
+macros' clock tree at (107.676, 291.87) um, north of the last row of feed
+points.
 
 Sign-off takes each macro at the power of its Liberty and adds the macro's
 specified power on top, 1.5 mW for each bucket macro and 2.5 mW for each key
@@ -215,12 +215,13 @@ leakage power less that of the standard cells.
 ========  ======  ==============  ===============  ===============  ========  =========
 Revision  Run     Standard cells  Macros, Liberty  Macros, added    Macros    Total
 ========  ======  ==============  ===============  ===============  ========  =========
-A         run-19  35.81 mW        55.04 mW         29.00 mW         84.04 mW  119.85 mW
-B         run-20  37.27 mW        57.24 mW         29.00 mW         86.24 mW  123.51 mW
+A         run-30  37.04 mW        55.04 mW         29.00 mW         84.04 mW  121.08 mW
+C         run-32  41.55 mW        60.85 mW         29.00 mW         89.85 mW  131.40 mW
 ========  ======  ==============  ===============  ===============  ========  =========
 
-The standard cells and the macros' Liberty alone give 90.85 mW in revision A
-and 94.51 mW in revision B (run-19 and run-20).
+The standard cells and the macros' Liberty alone give 92.08 mW in revision A
+(run-30) and 102.40 mW in revision C (run-32). Run-31's split of revision B
+was not kept; its total is 124.8 mW.
 
 ===========
 4  Keep-out
@@ -250,8 +251,9 @@ check.
 
 The chip places the monitor in this area, and the monitor can use M1 to M3
 there. The project's layout check found no cell and no M1 to M3 shape in the
-area on run-30. Revision B's check against revision A had not been run on
-run-31 when these notes were written.
+area on run-30, and the project's check of revision B against revision A
+found the same on run-31, with the keep-out's blockage and obstructions
+unchanged.
 
 The abstract view leaves the keep-out open on M1, M2 and M3 (section 10).
 It has no placement blockage, so the chip's floorplan must take the area for
@@ -270,19 +272,17 @@ the mean register arrival, not from the clock pin. The chip's tree must
 therefore deliver each clock to its pin earlier than to the partner's
 registers by the block's insertion delay, which the timing models carry as
 the minimum and maximum clock-tree path of the clock pin. The mean arrivals
-that sign-off measured are listed below. The tree is the same in both
-revisions. The whole sign-off runs of runs 30 and 31 did not end, so the
-figures below are those of release 1.1's layout (run-19, the same in run-20)
-and are estimates for this layout.
+that sign-off's clocks check measured in run-30's whole run are listed
+below. The tree is the same in all three revisions.
 
 +----------+----------------------+----------------------+------------+--------------------------+
 | Clock    | Period, A and B      | Mean arrival at SS,  | Port       | Largest offset from the  |
 |          |                      | TT, FF (ps)          | registers  | mean at SS (ps)          |
 +==========+======================+======================+============+==========================+
-| ``clk``  | 925.9 ps and 888.9   | 452.9, 336.5, 272.1  | 1,270      | 9.8                      |
+| ``clk``  | 925.9 ps and 888.9   | 472.6, 350.1, 282.4  | 1,279      | 12.7                     |
 |          | ps, 10 ns in shift   |                      |            |                          |
 +----------+----------------------+----------------------+------------+--------------------------+
-| ``pclk`` | 10 ns                | 114.7, 83.2, 66.0    | 80         | 6.6                      |
+| ``pclk`` | 10 ns                | 91.9, 65.8, 51.6     | 80         | 2.5                      |
 +----------+----------------------+----------------------+------------+--------------------------+
 
 The timing models carry the tree as the clock pins' minimum and maximum
@@ -312,10 +312,10 @@ the spread.
 
 The figures that depend on the tree are listed below, for the 13,161
 registers of ``clk``. Run-30's skew and macro lead come from the project's
-clock check, which gives the same figures in modes ``func`` and ``shift``.
-Run-31's come from the flow's own report of its extraction in mode ``func``,
-since the project's clock check of revision B was not run on run-31. The hold
-cells come from the flow's report of each run.
+clock check, which gives the same figures in modes ``func`` and ``shift``,
+and run-31's from the same check on revision B's database
+(``make check-revb-clocks``). The hold cells come from the flow's report of
+each run.
 
 ==============================================  ==============  ===========  ===========
 Figure                                          Limit           Run-30       Run-31

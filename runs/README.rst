@@ -68,6 +68,7 @@ run-30  6e37e80     sign-off   +25.4         0.0           +5.1    0         0  
 run-31  6e37e80     ECO        +8.5          0.0           -10.4   n/a       0      11,759.2 (83,285 cells)
 run-31  6e37e80     sign-off   +8.5          0.0           +5.1    0         0      11,759.2 (83,285 cells)
 run-32  fd53a17     ECO        -30.3         -2.371        -10.4   n/a       0      11,759.2 (83,285 cells)
+run-32  fd53a17     sign-off   -30.3         -2.371        +3.1    0         0      11,759.2 (83,285 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave
@@ -150,9 +151,13 @@ against the flow's own 25 ps port margin; against the port budget that
 sign-off reads the endpoint has about +14.6 ps. Run-31 is revision B's first
 round on run-30's database, timed at 888.9 ps. The sign-off rows are the
 whole runs of the same record's section "Whole runs to their verdicts",
-which ended SIGNOFF FAIL on the rtl check's random item alone.
+which ended SIGNOFF FAIL on the rtl check's random item alone. Run-30's
+second whole run, with that item's row listed again (same record, section
+"Whole runs with the tool row"), gave the same figures and ended SIGNOFF
+OPEN.
 
 Note 13: run-32 is revision C's two rounds on run-30's database, timed at
 833.3 ps with 27 ps of uncertainty (record "Revision C: timing ECO rounds at
-1.2 GHz", section 9). Its hold is the flow's, as in note 12. Its whole
-sign-off run has no verdict, so it has no sign-off row.
+1.2 GHz", section 9). Its ECO row's hold is the flow's, as in note 12. Its
+sign-off row is the whole run of the same record's section 10, which ended
+SIGNOFF OPEN on its pending rows; ``runs/signoff.csv`` holds its figures.

@@ -469,9 +469,8 @@ setup in shift, SS    +4589.1
 hold SS / TT / FF     +9.5 / +5.2 / +3.1
 ====================  ==========================
 
-The clocks, sdc, constrained, exceptions, rtl and record checks have not
-run on run-32, so revision C has no verdict and ``runs/signoff.csv`` keeps
-run-24's rows for it. Revision C's views were written from run-32 and read
+The clocks, sdc, constrained, exceptions, rtl and record checks ran on
+run-32 in the whole run of section 10. Revision C's views were written from run-32 and read
 back (``make views-revc views-check-revc views-compare-revc``). Its SS model
 differs from flat timing as revision A's does, to within 0.1 ps, except the
 hold of the lookup inputs, where it is 57.3 ps optimistic against 55.6 ps in
@@ -482,3 +481,38 @@ changes no shape that the picture shows:
 
 .. image:: images/run32_revc_layout.png
    :width: 50%
+
+10. Run 32: whole sign-off run
+==============================
+
+Revision C's whole run (``signoff run signoff/natrolite_hpe_revc.toml
+--record``, 7 threads, ``patience = 8``) started at 14:34 UTC on
+2026-12-28 beside revision A's second whole run (record "Runs 30 and 31:
+one response-context copy and transition repair", section "Whole runs with
+the tool row") and ended after 3 h 33 min:
+
+.. code-block:: text
+
+   OPEN  slack        35 of 36 items passed, 4041 s
+         fail setup/func/SS: -0.030327 ns (at least 0), u_context/r0_context_flags[1]$_DFFE_PP_/QN to u_bucket_store/g_bank[2].g_lane[1].write_data[230]$_DFFE_PP_/D; 193 of 31006 endpoints miss, by 2.371 ns in all [open: ...]
+   OPEN  rtl          6 of 7 items passed, 4411 s
+         fail random: 11 differences from the RTL in 64 random runs of 20000 cycles: req_addr[0] in cycle 0, req_addr[1] in cycle 0, req_addr[2] in cycle 0, req_addr[3] in cycle 0, req_addr[4] in cycle 0 and 6 more [open: tool: ...]
+   PASS  frozen       10 of 10 items passed, 541 s
+   PASS  clocks       16 of 16 items passed, 11361 s
+   PASS  constrained  19 of 19 items passed, 11362 s
+   PASS  sdc          21 of 21 items passed, 11364 s
+   PASS  ir           2 of 2 items passed, 11733 s
+   PASS  macros       11 of 11 items passed, 11937 s
+   SIGNOFF OPEN natrolite_hpe_revc (not signed off): 26 passed; open: rtl, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Everything that failed is on the pending list: the setup miss at SS of
+section 9, the rtl check's random item (the same 11 differences at
+``req_addr`` in cycle 0 as in revision A's whole runs) and the three
+rates. The frozen check counted 5,220 resized cells, none added, removed
+or moved, and no net routed again. The timing equals section 9's run of
+the timing and layout checks: setup -30.3/+119.6/+155.3 ps and hold
++9.5/+5.2/+3.1 ps at SS/TT/FF. The static drop is 1.73% on VDD (10.9 mV)
+and 2.29% on VSS (14.5 mV) at 131.4 mW. Sign-off's clocks check gave a
+register skew of 28.6 ps and a mean arrival of 472.7 ps at SS for ``clk``.
+``runs/signoff.csv`` now holds this run's rows for revision C in place of
+run-24's.

@@ -258,8 +258,40 @@ mismatches:
    LOCKSTEP FAIL mismatches=5780 errors=0 cycles=32655 lookups=3097 results=2941 reads=5533 apb=234
    check-lockstep-fault: failed as it must
 
+Whole runs with the tool row
+============================
+
+With the rtl random item's row listed again, and with every configuration
+on ``patience = 8`` (commit 9034a74), revision A's whole run was started
+again with ``--record`` on 7 threads at 14:34 UTC on 2026-12-28, beside
+revision C's (revision C's record, section 10). It ended after 3 h 17 min:
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed, 4461 s
+         fail random: 11 differences from the RTL in 64 random runs of 20000 cycles: req_addr[0] in cycle 0, req_addr[1] in cycle 0, req_addr[2] in cycle 0, req_addr[3] in cycle 0, req_addr[4] in cycle 0 and 6 more [open: tool: ...]
+   SIGNOFF OPEN natrolite_hpe (not signed off): 26 passed; open: rtl, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The rtl check read the RTL a second time optimised again and left the same
+172 points to its random runs, so the longer time-outs changed nothing
+there. Every figure equals the first whole run's: setup +25.4/+164.6/+200.3
+ps and hold +9.5/+8.7/+5.1 ps at SS/TT/FF, a static drop of 1.58% on VDD
+and 2.10% on VSS at 121.1 mW, and ``runs/signoff.csv`` kept revision A's
+rows unchanged. Sign-off's clocks check gave a mean register arrival of
+472.6 ps at SS for ``clk``, with the 1,279 port registers within 12.7 ps
+of it.
+
+Revision B's whole run was started at 15:53 UTC beside the two, on 7
+threads. A memory guard run by hand stopped it at 16:53 UTC, when the
+machine's available memory fell under 3 GB, to keep the other two runs
+alive. 20 checks had passed by then (lock, size, design, structure, equiv,
+bench, coverage, crossings, frozen, placement, gatesim, mutants, lvs, grid,
+drc, parasitics, electrical, slack, corners and power), and its rtl check
+had not ended. Revision B's verdict therefore stays run-31's.
+
 What was not run
 ================
 
-- ``make release``, since a whole run fails.
+- ``make release``: its bars allow nothing open, and every revision has
+  pending rows (the rates, the rtl random item, and revision C's setup).
 - Revision C's rounds, checks and runs are in revision C's record, section 9.

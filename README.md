@@ -41,7 +41,10 @@ timing, revision A of run-30 meets setup by 25.4 ps at SS and hold by 5.1 ps
 at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5 ps at
 SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in sign-off's
 timing, on a path that the RTL repair made longer and that no Vt or size
-change can shorten.
+change can shorten. The whole sign-off runs of revisions A (run-30) and C
+(run-32) end SIGNOFF OPEN, on their pending rows alone; revision B's last
+whole run (run-31) ended SIGNOFF FAIL on the rtl check's random item, whose
+pending row was out of the list when that run started.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -65,9 +68,7 @@ hand-off views are `doc/integration.rst`, and the review findings are in
 
 Each figure names the run that made it (`runs/`). Timing is the extracted
 routed database at the slow (SS), typical (TT) and fast (FF) corners, from
-sign-off's own timing reports of the whole runs of runs 30 and 31, and for
-revision C of a sign-off run of its timing and layout checks alone on
-run-32 (`--only parasitics,corners,slack,electrical,drc,routing,power,ir`).
+sign-off's own timing reports of the whole runs of runs 30, 31 and 32.
 
 | Target | Specification | Revision A (1.08 GHz, run-30) | Revision B (1.125 GHz, run-31) | Revision C (1.2 GHz, run-32) |
 |---|---|---|---|---|
@@ -78,7 +79,7 @@ run-32 (`--only parasitics,corners,slack,electrical,drc,routing,power,ir`).
 | Macro clock lead | at least 50 ps at FF, no hold cells at macro inputs (plan) | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more, 0 hold cells at macro inputs | 75.4 ps or more |
 | Sustained lookup rate | at most 4.0 cycles per lookup | 3.998 (bench run workload) | 3.998 | 3.998 |
 | Rate at round trips of 1,019 to 1,023 cycles | one lookup per four cycles | 4.000 at 1,019 and at 1,020 with the first read early; 4.004 at 1,020 and at 1,021 with the first read early; 4.016 at 1,023; open above 4.0 | the same | the same |
-| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same | 16 bench items, 24 of 24 gate-level items and coverage pass in run-32's sign-off run |
+| Bench, gate simulation, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | 16 bench items, 24 of 24 gate-level items and coverage pass in run-30's whole run; 28 of 30 and 20 of 20 mutants in CI | the same | 16 bench items, 24 of 24 gate-level items and coverage pass in run-32's whole run |
 | Cells | about 50,000 planned | 83,285 placed standard cells without fill, taps and decap (77,734 after synthesis) | 124 cells swapped to SLVT (0.15%), at most 4% | 5,220 cells swapped to SLVT (6.3%), no limit |
 | SLVT share | at most 25% (plan: 15%) | 0.8% | 1.0% | 7.1% |
 | Utilization | 52% on the routed design | 52.2% (project layout check) | 52.2% | 52.2% |
@@ -130,7 +131,9 @@ threads, most of it in the setup repair after the tree (92 minutes for the
 stage) and in detailed routing (2 h 2 min, eight passes, up to 37 GB), and
 revision B's round 12 minutes (record of runs 30 and 31), and revision C's
 two rounds 36 minutes (run-32). A whole sign-off run of this layout takes
-three hours on 7 threads, most of it in checks that run one at a time. Two
+three to three and a half hours on 7 threads (3 h 17 min for run-30 and
+3 h 33 min for run-32 side by side), most of it in checks that run one at
+a time. Two
 whole runs side by side held up to 36 GB; three ran out of memory,
 so `make signoff` and `make release` run them in waves.
 
@@ -141,7 +144,7 @@ Runs 30 to 32, on the RTL of commit 6e37e80:
 | | Revision A (run-30) | Revision B (run-31) | Revision C (run-32) |
 |---|---|---|---|
 | Layout | routed, 0 router markers | round 1 (124 Vt swaps); no endpoint left under round 2's margin | rounds 1 and 2 (5,220 Vt swaps); -30.3 ps at SS |
-| `signoff run`, whole | SIGNOFF FAIL: 26 checks passed, rtl failed on its random item alone (tool row below), goals open | SIGNOFF FAIL: 27 checks passed, rtl failed the same way, goals open | stopped twice by the memory guard beside the other runs, after 16 and 17 checks had passed; no verdict |
+| `signoff run`, whole | SIGNOFF OPEN: 26 checks passed; rtl open on its random item (tool row below), goals open | SIGNOFF FAIL (run before the tool row was listed again): 27 checks passed, rtl failed on its random item alone, goals open | SIGNOFF OPEN: 26 checks passed; slack open on the setup miss at SS, rtl open on its random item, goals open |
 | Project checks and fault cases | all pass, lockstep included; every fault case fails as it must | all pass; the fault case fails as it must | check-revc, check-revc-clocks, check-revc-scan and lockstep pass |
 | Hand-off views | written; every view reads back, both fault cases fail | written; every view reads back | written from run-32; every view reads back |
 | Signed off | no | no | no |
@@ -155,16 +158,19 @@ Open:
 
 - tool: the rtl check's random item is not repeatable in signoff 1.6d. Run
   alone on 7 threads it passed all 7 items on the databases of runs 30 and
-  31, so its pending row was taken out. In the whole runs that followed, on
-  the same 7 threads, it read the RTL a second time optimised, left 172
-  points undecided, and reported 11 differences, all at `req_addr` in cycle
-  0, the power-up state of reset-less registers that its own description
-  says it does not judge. Both whole runs therefore ended SIGNOFF FAIL on
-  that item alone, and the row is back in `signoff/pending`. The registers
-  and macros items passed, and so did equiv and gatesim. The project's
-  lockstep simulation (`make check-lockstep`), the RTL and the final netlist
-  side by side on 30,000 random cycles, stands in and passes on all three
-  revisions' netlists, and its fault case fails.
+  31. In every whole run on the same 7 threads (runs 30 and 31 side by
+  side, then runs 30 and 32 side by side with `patience = 8`), it read the
+  RTL a second time optimised, left 172 points undecided, and reported 11
+  differences, all at `req_addr` in cycle 0, the power-up state of
+  reset-less registers that its own description says it does not judge.
+  The item is listed in `signoff/pending` with a reason that starts with
+  'tool:'. Revision B's whole run of run-31 had started while the row was
+  out of the list, so it ended SIGNOFF FAIL on that item alone; its run
+  beside those of runs 30 and 32 was stopped by a memory guard (below). The
+  registers and macros items passed, and so did equiv and gatesim. The
+  project's lockstep simulation (`make check-lockstep`), the RTL and the
+  final netlist side by side on 30,000 random cycles, stands in and passes
+  on all three revisions' netlists, and its fault case fails.
 - Revision C misses 1.2 GHz by 30.3 ps at SS in the flow's timing of
   run-32 and in sign-off's (193 endpoints, `signoff/pending`). Every
   failing path starts at the response context register, whose flag lookup
@@ -173,15 +179,11 @@ Open:
   decoded one cycle earlier in the RTL and a new layout of every revision.
   The size round was left out of `make revc`'s default after it gained 6.4
   ps before a full reroute that had not ended after 80 minutes at 40 GB.
-- Revision C's whole sign-off run has no verdict. Beside revisions A's and
-  B's runs, a memory watchdog run by hand to protect them stopped it twice
-  when the machine's free memory fell under 2.5 GB, after 16 and then 17
-  checks had passed (among them equiv, frozen, bench, gatesim, mutants,
-  lvs, grid and macros). A run of its timing and layout checks alone then
-  passed parasitics, corners, electrical, drc, power, ir and routing, with
-  slack open on the pending setup miss alone. The clocks, sdc, constrained, exceptions, rtl
-  and record checks have not run on revision C of run-32, and
-  `runs/signoff.csv` still holds run-24's figures for revision C.
+- Revision B has no whole run with the tool row listed. Its run was
+  started beside those of runs 30 and 32, and a memory guard run by hand
+  stopped it when the machine's available memory fell under 3 GB, after
+  20 checks had passed (among them equiv, frozen, bench, gatesim, mutants,
+  lvs, drc, slack and power) and before its rtl check had ended.
 - Register skew at SS is 28.6 ps in run-30 against the plan's 30 ps, where
   run-28 had 15.4 ps. The routed tree spread 46.3 ps, and the routed ECO's
   Vt swaps of whole branches took it to 28.6 ps, so the margin is 1.4 ps.
