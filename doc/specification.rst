@@ -1211,9 +1211,9 @@ checks on the final database, each with a fault case that must fail.
 |                     | valids and readies compared every cycle, payloads while qualified          |
 |                     | (Verilator, 2-state, reset-less registers at random start values)          |
 +---------------------+----------------------------------------------------------------------------+
-| four-state          | no control output unknown from the fourth edge after reset, on the         |
-| simulation          | synthesized netlist from an unknown start (Icarus, which cannot read the   |
-|                     | RTL)                                                                       |
+| four-state          | no control output unknown from the fourth edge after reset, and every      |
+| simulation          | ``scan_out`` bit at 0 in every cycle, the RTL's tie, on the synthesized    |
+|                     | netlist from an unknown start (Icarus, which cannot read the RTL)          |
 +---------------------+----------------------------------------------------------------------------+
 | scan check          | 16 chains in ``clk`` within one flip-flop of each other, one in ``pclk``,  |
 |                     | no chain ending on a synchronizer's first stage                            |

@@ -95,6 +95,8 @@ check-xprop:
 	  || { echo "check-xprop: FAIL"; exit 1; }
 	@echo "check-xprop: PASS"
 
+# Two faults, each in its own copy of the netlist, and each must fail.
+#
 # The result_valid flip-flop loses its reset: its D pin takes its own state,
 # so it holds whatever it started with while result_ready is low.
 XPROP_FAULT_DIR = $(SIMCHECK_DIR)/xprop_fault
@@ -103,6 +105,14 @@ XPROP_FAULT_EDIT = s{(\\(?:u_result/)?result_valid\$$_\S+\s*\()([^;]*?)(\);)}{ \
   my ($$state) = $$pins =~ /\.QN\(\s*([^()]*?)\s*\)/; \
   $$pins =~ s/\.D\([^()]*\)/.D(~$$state )/; \
   "$$head$$pins$$tail"}e
+
+# The tie cell of the top module that drives the scan_out buffers turns from
+# low to high, so every scan_out bit is 1.
+XPROP_TIE_FAULT_DIR = $(SIMCHECK_DIR)/xprop_tie_fault
+XPROP_TIE_FAULT_EDIT = my ($$head, $$top) = /\A(.*?^module natrolite_hpe\()(.*)\z/ms or die "no top module\n"; \
+  my ($$net) = $$top =~ /\.A\(\s*(\S+?)\s*\),\s*\.Y\(\s*scan_out\[16\]\s*\)/ or die "no scan_out buffer\n"; \
+  $$top =~ s{TIELO(x\w+\s+\S+\s*\(\s*)\.L\(\s*\Q$$net\E\s*\)}{TIEHI$$1.H($$net)} or die "no tie cell on $$net\n"; \
+  $$_ = $$head . $$top
 
 .PHONY: check-xprop-fault
 check-xprop-fault:
@@ -115,4 +125,13 @@ check-xprop-fault:
 	  echo "check-xprop-fault: passed a flip-flop without reset"; exit 1; \
 	fi
 	@grep -q 'XPROP FAIL' $(XPROP_FAULT_DIR)/xprop.log || { echo "check-xprop-fault: the simulation did not finish"; exit 1; }
+	@mkdir -p $(XPROP_TIE_FAULT_DIR)
+	perl -0ne '$(XPROP_TIE_FAULT_EDIT); print' $(XPROP_NETLIST) > $(XPROP_TIE_FAULT_DIR)/natrolite_hpe.v
+	@test $$(sed -n '/^module natrolite_hpe(/,$$p' $(XPROP_TIE_FAULT_DIR)/natrolite_hpe.v | grep -c '^ *TIEHI') -eq 1 \
+	  || { echo "check-xprop-fault: the scan_out tie cell was not found"; exit 1; }
+	@if $(call xprop_sim,$(XPROP_TIE_FAULT_DIR),$(XPROP_TIE_FAULT_DIR)/natrolite_hpe.v); then \
+	  echo "check-xprop-fault: passed scan_out tied high"; exit 1; \
+	fi
+	@grep -q 'XPROP FAIL' $(XPROP_TIE_FAULT_DIR)/xprop.log || { echo "check-xprop-fault: the simulation did not finish"; exit 1; }
+	@grep -q '^FAIL .*: scan_out is ' $(XPROP_TIE_FAULT_DIR)/xprop.log || { echo "check-xprop-fault: the tie fault failed on another output"; exit 1; }
 	@echo "check-xprop-fault: failed as it must"

@@ -17,7 +17,8 @@
 // and apb_prdata in the cycle that completes an APB read.
 //
 // Never: scan_out, which the RTL ties to 0 while the netlist drives it from
-// the chains.
+// the chains. The four-state simulation holds the tie on the synthesized
+// netlist.
 
 module lockstep_tb;
 

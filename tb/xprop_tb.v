@@ -1,7 +1,12 @@
 // =============================================================================
 // xprop_tb.v
-// Four-state reset check of the control outputs
+// Four-state reset check of the control outputs, and of the scan outputs'
+// tie to 0
 // =============================================================================
+
+// The RTL ties scan_out to 0 (Natrolite-HPE Interface, section 10.3), and the
+// synthesized netlist keeps the tie until the flow stitches the chains, so
+// every scan_out bit is 0 in every cycle of this run.
 
 `timescale 1ns/1ps
 
@@ -134,9 +139,12 @@ module xprop_tb;
   integer failures;
   integer checks;
 
+  integer scan_checks;
+
   initial begin
-    failures = 0;
-    checks   = 0;
+    failures    = 0;
+    checks      = 0;
+    scan_checks = 0;
   end
 
   task check_output;
@@ -166,6 +174,17 @@ module xprop_tb;
       check_output("req_valid",    req_valid,    !rst_n);
     end
 
+  // The tie needs no reset: it is checked from the first edge.
+  always @(negedge clk)
+    if (clk_edges >= 1) begin
+      scan_checks = scan_checks + 1;
+      if (scan_out !== 17'b0) begin
+        failures = failures + 1;
+        if (failures <= REPORT_LIMIT)
+          $display("FAIL %0.3f ns: scan_out is %b, not 0", $realtime, scan_out);
+      end
+    end
+
   always @(negedge pclk)
     if (pclk_edges >= FILL_EDGES) begin
       check_output("apb_pready",  apb_pready,  !presetn);
@@ -183,9 +202,9 @@ module xprop_tb;
     #0.1;
     $display("rst_n released at clk edge %0d, presetn at pclk edge %0d, run to clk edge %0d",
              clk_released, pclk_released, clk_edges);
-    $display("%0d output samples, %0d failures, lookup_ready %b after the drain window",
-             checks, failures, lookup_ready);
-    if (failures == 0 && checks > 0)
+    $display("%0d output samples, %0d scan_out samples, %0d failures, lookup_ready %b after the drain window",
+             checks, scan_checks, failures, lookup_ready);
+    if (failures == 0 && checks > 0 && scan_checks > 0)
       $display("XPROP PASS");
     else
       $display("XPROP FAIL");

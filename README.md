@@ -225,6 +225,11 @@ Open:
   compares payloads only while their valid is asserted, so it sees nothing
   of unknown values or timing, which the four-state simulation and sign-off
   timing cover.
+- The RTL's tie of `scan_out` to 0 is held by the four-state simulation
+  alone, on the synthesized netlist (`make check-xprop`). The sign-off bench
+  and the lockstep simulation do not read `scan_out`, since the final netlist
+  drives it from the chains in both modes; there the scan shift simulation
+  reads it in shift.
 
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed at
