@@ -63,8 +63,9 @@ module hpe_context #(
   // Response register
   // ===========================================================================
 
-  logic [7:0] r0_context;
-  logic       r0_candidate;
+  logic [7:0]   r0_context;
+  logic [255:0] r0_select;
+  logic         r0_candidate;
 
   always_ff @(posedge clk) begin
     if (port_reset)
@@ -80,6 +81,16 @@ module hpe_context #(
     r0_context   <= rsp_context;
     r0_candidate <= rsp_candidate;
     r0_data      <= rsp_data;
+  end
+
+  // The context also loads decoded, one line per entry, and these lines
+  // select the context flags at R0. Selected by the eight context bits, each
+  // flag read was a 256-to-1 multiplexer behind a fan-out of over 600 on the
+  // path that enables the bucket store's write data. A flag read is now an
+  // AND-OR of the arrays with registered lines of fan-out five. The decode
+  // stays before the edge, because rsp_context arrives at half the period.
+  always_ff @(posedge clk) begin
+    r0_select <= 256'(1) << rsp_context;
   end
 
   // ===========================================================================
@@ -113,23 +124,25 @@ module hpe_context #(
   // accepted on req_ and its beat 0 has not arrived (Natrolite-HPE Interface,
   // section 9). A beat 0 is taken only for an outstanding read, and the join
   // waits for the other bucket while that one is expected, since a bucket can
-  // return before the pair's second request is accepted.
+  // return before the pair's second request is accepted. Each test reads one
+  // array at R0.
   logic [255:0] expect0;
   logic [255:0] expect1;
   logic [255:0] outstanding0;
   logic [255:0] outstanding1;
   logic [255:0] overflow;
 
-  // The flags of the context in R0, registered with the beat: the test at R0
-  // reads no array, so the 256-to-1 selects do not lie on the paths that
-  // enable the bucket store's write data. Each register loads the entry of
-  // rsp_context as the arrays will hold it after the edge, with every update
-  // that lands at that edge forwarded (see "Update at the end of R0").
   logic entry_expect0;
   logic entry_expect1;
   logic entry_outstanding0;
   logic entry_outstanding1;
   logic entry_overflow;
+
+  assign entry_expect0      = |(expect0 & r0_select);
+  assign entry_expect1      = |(expect1 & r0_select);
+  assign entry_outstanding0 = |(outstanding0 & r0_select);
+  assign entry_outstanding1 = |(outstanding1 & r0_select);
+  assign entry_overflow     = |(overflow & r0_select);
 
   // The request port's transfer, registered: req_ready is a late input and
   // drives only these flops. A read accepted at an edge is outstanding from
@@ -198,73 +211,6 @@ module hpe_context #(
   // Update at the end of R0
   // ===========================================================================
 
-  // Three updates land at an edge: the clear of the flags of a beat 0 taken at
-  // R0, the set of an accepted read's outstanding flag, and an attach. Where
-  // they meet on one flag, the later of them in the array update below wins,
-  // and the registered entry follows the same order.
-  logic r0_clear;
-  logic hit_r0;
-  logic hit_accepted;
-  logic hit_attach;
-
-  logic next_expect0;
-  logic next_expect1;
-  logic next_outstanding0;
-  logic next_outstanding1;
-  logic next_overflow;
-
-  assign r0_clear     = beat0 && expected;
-  assign hit_r0       = r0_clear && r0_context == rsp_context;
-  assign hit_accepted = accepted_valid && accepted_context == rsp_context;
-  assign hit_attach   = attach_valid && attach_context == rsp_context;
-
-  always_comb begin
-    next_expect0      = expect0[rsp_context];
-    next_expect1      = expect1[rsp_context];
-    next_outstanding0 = outstanding0[rsp_context];
-    next_outstanding1 = outstanding1[rsp_context];
-    next_overflow     = overflow[rsp_context];
-    if (hit_r0) begin
-      if (r0_candidate) begin
-        next_expect1      = 1'b0;
-        next_outstanding1 = 1'b0;
-      end else begin
-        next_expect0      = 1'b0;
-        next_outstanding0 = 1'b0;
-      end
-    end
-    if (hit_accepted) begin
-      if (accepted_candidate)
-        next_outstanding1 = 1'b1;
-      else
-        next_outstanding0 = 1'b1;
-    end
-    if (hit_attach) begin
-      next_expect0      = 1'b1;
-      next_expect1      = !attach_overflow;
-      next_outstanding0 = 1'b0;
-      next_outstanding1 = 1'b0;
-      next_overflow     = attach_overflow;
-    end
-  end
-
-  // A reset clears the arrays, and with them the registered entry
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_expect0      <= 1'b0;
-      entry_expect1      <= 1'b0;
-      entry_outstanding0 <= 1'b0;
-      entry_outstanding1 <= 1'b0;
-      entry_overflow     <= 1'b0;
-    end else begin
-      entry_expect0      <= next_expect0;
-      entry_expect1      <= next_expect1;
-      entry_outstanding0 <= next_outstanding0;
-      entry_outstanding1 <= next_outstanding1;
-      entry_overflow     <= next_overflow;
-    end
-  end
-
   // The issue unit attaches only free or parked contexts, whose reads have
   // all been accepted and answered, so an attach meets neither an R0 update
   // nor an acceptance on one context. An attach clears the outstanding flags
@@ -277,13 +223,15 @@ module hpe_context #(
       outstanding1 <= '0;
       overflow     <= '0;
     end else begin
-      if (r0_clear) begin
-        if (r0_candidate) begin
-          expect1[r0_context]      <= 1'b0;
-          outstanding1[r0_context] <= 1'b0;
-        end else begin
-          expect0[r0_context]      <= 1'b0;
-          outstanding0[r0_context] <= 1'b0;
+      for (int entry = 0; entry < 256; entry++) begin
+        if (beat0 && expected && r0_select[entry]) begin
+          if (r0_candidate) begin
+            expect1[entry]      <= 1'b0;
+            outstanding1[entry] <= 1'b0;
+          end else begin
+            expect0[entry]      <= 1'b0;
+            outstanding0[entry] <= 1'b0;
+          end
         end
       end
       if (accepted_valid) begin
