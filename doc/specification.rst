@@ -183,8 +183,8 @@ these round trips are listed below.
 A release and attach in one cycle would bring the two cases at 1,020 and 1,021
 cycles to 4.000, and the rate at 1,023 cycles to 4.008 (4.012 in
 ``test=rt1023``). The design has no such bypass, because it would put the R0
-flag test, the longest path of the block at placement, in front of the attach,
-the request register and the lookup queue handshake. The rates at 1,020, 1,021
+flag test and release decision in front of the attach, the request register
+and the lookup queue handshake. The rates at 1,020, 1,021
 and 1,023 cycles are open items of sign-off (Natrolite-HPE Design Review,
 DR-13). The first two are within reach of a design with registered ports, and
 the third is not.
@@ -1075,7 +1075,7 @@ The placed runs after the models showed control paths that did not meet the
 clock, and the changes below were made to the RTL. Each is a conservative form
 of a rule that the pipeline model checked. The first three only park more
 often or take a queue entry or issue a request later, and never act earlier
-than the rule allows. The last two change which flip-flops load, but not the
+than the rule allows. The last three change which flip-flops load, but not the
 cycle in which a word moves. The model's results therefore still cover them.
 The control smoke runs passed unchanged after commits 12d7b04 and 600c8ba.
 
@@ -1108,10 +1108,19 @@ The control smoke runs passed unchanged after commits 12d7b04 and 600c8ba.
 | pushed word while it is empty.          | the skid register's load enable.        | run-03       |
 |                                         |                                         | (-35.6 ps)   |
 +-----------------------------------------+-----------------------------------------+--------------+
+| The context of each beat also loads as  | The 256-to-1 flag selects behind the    | 06cb7ca,     |
+| 256 one-hot lines, which select the     | registered context, with a fan-out of   | run-32       |
+| context flags at R0 as AND-OR terms and | over 600, enabled the bucket store's    | (-30.3 ps,   |
+| the entry that a taken beat 0 clears.   | write data and the join's key register. | routed, at   |
+|                                         |                                         | 833.3 ps)    |
++-----------------------------------------+-----------------------------------------+--------------+
 
 The slack figures are the worst of each path group before the change, at SS on
-placement parasitics, and rest on the macros' estimated timing. The effect of
-the changes of 600c8ba and 6214ce0 has not yet been measured by a placed run.
+placement parasitics unless marked, and rest on the macros' estimated timing.
+The effect of the changes of 600c8ba and 6214ce0 has not yet been measured by a
+placed run. The unit of 06cb7ca is proved equal to that of commit 928fcc3 at
+its outputs, flag arrays and beat registers after a reset, by k-induction with
+a drain window of 2 cycles (``make check-context-equivalence``).
 
 =====================
 14  Verification plan
@@ -1239,8 +1248,9 @@ The RTL is frozen at commit 0e27259. The first full pass (runs 08 to 10)
 called for no RTL change: its misses are in the clock tree and in hold
 repair, and the gate-level simulation failure that it found was in the
 testbench. From the freeze on, coverage and mutants run in CI, and any RTL
-change needs its reason from a report, a review or a failing test. One change
-followed, for a failing test: ``hpe_context`` takes a beat 0 only for a read
-that ``req_`` has accepted (commit 8efc993), and its flag reads have their own
-copies of the response context (commit b7a3023), for the timing at placement
-that the first commit lost.
+change needs its reason from a report, a review or a failing test. Two changes
+followed. For a failing test, ``hpe_context`` takes a beat 0 only for a read
+that ``req_`` has accepted (commits 8efc993, b7a3023 and 6e37e80). For
+revision C's setup miss at SS that this change left (run-32), the flags of the
+context at R0 are selected by registered one-hot lines (commit 06cb7ca, section
+13.4).

@@ -135,3 +135,28 @@ check-xprop-fault:
 	@grep -q 'XPROP FAIL' $(XPROP_TIE_FAULT_DIR)/xprop.log || { echo "check-xprop-fault: the simulation did not finish"; exit 1; }
 	@grep -q '^FAIL .*: scan_out is ' $(XPROP_TIE_FAULT_DIR)/xprop.log || { echo "check-xprop-fault: the tie fault failed on another output"; exit 1; }
 	@echo "check-xprop-fault: failed as it must"
+
+# =============================================================================
+# Context unit against an earlier commit
+# =============================================================================
+
+# A k-induction proof that hpe_context at CONTEXT_BASE and in the checkout give
+# the same outputs, flag arrays and beat registers at every edge after a
+# reset, with a drain window of 2 cycles. It reads the base from git history,
+# so it runs outside CI.
+CONTEXT_BASE    ?= 928fcc3
+CONTEXT_EQV_DIR  = $(SIMCHECK_DIR)/context_equivalence
+
+.PHONY: check-context-equivalence
+check-context-equivalence:
+	python3 scripts/context_equivalence.py --base $(CONTEXT_BASE) --out $(CONTEXT_EQV_DIR)
+
+# The checkout's unit reads outstanding0 for candidate 1, and the proof must
+# not pass
+.PHONY: check-context-equivalence-fault
+check-context-equivalence-fault:
+	@if python3 scripts/context_equivalence.py --base $(CONTEXT_BASE) --out $(CONTEXT_EQV_DIR)_fault --fault; then \
+	  echo "check-context-equivalence-fault: passed a unit that reads the wrong flag"; exit 1; \
+	fi
+	@grep -q 'DONE (' $(CONTEXT_EQV_DIR)_fault/sby.log || { echo "check-context-equivalence-fault: the proof did not finish"; exit 1; }
+	@echo "check-context-equivalence-fault: failed as it must"
