@@ -162,6 +162,7 @@ module natrolite_hpe_tb;
     bit           first;
     lookup_record owner;
     int           read_number = -1;
+    longint       sampled = -1;
   endclass
 
   typedef struct {
@@ -172,6 +173,7 @@ module natrolite_hpe_tb;
 
   // A stray is a whole bucket (two beats) or a lone second beat. With
   // with_accept set, req_ready is raised for the edge that samples its beat 0.
+  // A timed stray has its beat 0 sampled at edge sample exactly.
   typedef struct {
     bit [7:0]   context_id;
     bit         candidate;
@@ -179,6 +181,7 @@ module natrolite_hpe_tb;
     bit         with_accept;
     bit [511:0] data0;
     bit [511:0] data1;
+    longint     sample;
   } stray_t;
 
   // ===========================================================================
@@ -196,6 +199,7 @@ module natrolite_hpe_tb;
   offer_t         offers[$];
   int             key_busy[bit [130:0]];
   stray_t         strays[$];
+  stray_t         timed_strays[$];
   stray_t         stray_second;
   bit             stray_second_due;
   bit             accept_at_stray;
@@ -845,6 +849,30 @@ module natrolite_hpe_tb;
       stray_second_due = 1'b0;
       return;
     end
+
+    // A timed stray takes its own edge or fails, and never answers a live read
+    if (timed_strays.size() > 0 && timed_strays[0].sample <= sample) begin
+      stray_t stray = timed_strays.pop_front();
+      if (stray.sample != sample)
+        fail($sformatf("bench: stray for context %0d due at edge %0d, port free at edge %0d",
+                       stray.context_id, stray.sample, sample));
+      else if (!rst_n || outstanding[stray.context_id][stray.candidate] != 0)
+        fail($sformatf("bench: stray for context %0d candidate %0d at edge %0d meets a read",
+                       stray.context_id, stray.candidate, sample));
+      else begin
+        rsp_valid     <= 1'b1;
+        rsp_last      <= 1'b0;
+        rsp_context   <= stray.context_id;
+        rsp_candidate <= stray.candidate;
+        rsp_data      <= stray.data0;
+        count_beat(sample, 1'b1);
+        stray_second       = stray;
+        stray_second_due   = 1'b1;
+        stray_beat0_sample = sample;
+        return;
+      end
+    end
+
     while (strays.size() > 0 && rst_n) begin
       stray_t stray = strays.pop_front();
       if (!stray_safe(stray))
@@ -894,6 +922,7 @@ module natrolite_hpe_tb;
     rsp_context   <= item.context_id;
     rsp_candidate <= item.candidate;
     rsp_data      <= item.data[511:0];
+    item.sampled  = sample;
     beat1_item    = item;
     last_progress = cycle;
     if (item.stale)
@@ -940,6 +969,7 @@ module natrolite_hpe_tb;
       in_flight[i].owner    = null;
     end
     strays.delete();
+    timed_strays.delete();
     stray_second_due = 1'b0;
     foreach (count_value[i])
       count_value[i] = 0;
@@ -1343,10 +1373,10 @@ module natrolite_hpe_tb;
   // Injected beats still queued go out before a check
   task automatic wait_strays_sent();
     int waited = 0;
-    while (strays.size() > 0 || stray_second_due) begin
+    while (strays.size() > 0 || timed_strays.size() > 0 || stray_second_due) begin
       @(negedge clk);
       if (++waited > 20000) begin
-        fail($sformatf("%0d stray beats never sent", strays.size()));
+        fail($sformatf("%0d stray beats never sent", strays.size() + timed_strays.size()));
         return;
       end
     end

@@ -1270,6 +1270,250 @@
              result_text(record.expected));
   endtask
 
+  // ===========================================================================
+  // Beats 0 at the edges of a context's life
+  // ===========================================================================
+
+  // Every context is held and two-read lookups wait, so a context released at
+  // R0 is attached again at once. With E the edge that samples the last beat 0
+  // of its owner, the release lands at E + 1 and the attach at E + 2, and req_
+  // takes the new owner's reads at E + 3 and E + 4 (Natrolite-HPE
+  // Specification, section 2.4). Each round places beats 0 at these edges:
+  //
+  //   round % 4  E + 2                      E + 3             E + 4 or E + 5
+  //   0          repeat of the last bucket  -                 X, second read, at its acceptance
+  //   1          -                          X, candidate 0/1  Y, after the second acceptance
+  //   2          X, other candidate         -                 Y, after the first acceptance
+  //   3          bucket of another context  -                 X, second read, at its acceptance
+  //
+  // X is the released context and Y a context whose bucket of that candidate
+  // is already in, so every beat 0 for X or Y is a stray (Natrolite-HPE
+  // Interface, section 9). The new owner's first bucket comes at the 8-cycle
+  // round trip. In odd rounds a repeat of it follows right behind, ahead of
+  // the second bucket, and in even rounds the two buckets are back to back.
+  localparam int EDGE_ROUNDS = 8;
+
+  function automatic void push_timed(stray_t stray, longint sample);
+    int at = timed_strays.size();
+    stray.sample = sample;
+    while (at > 0 && timed_strays[at - 1].sample > sample)
+      at--;
+    timed_strays.insert(at, stray);
+  endfunction
+
+  // A context held by a two-read lookup with both reads outstanding
+  function automatic int held_context(int skip[$]);
+    int start = random_range(0, CONTEXTS - 1);
+    for (int i = 0; i < CONTEXTS; i++) begin
+      int           c       = (start + i) % CONTEXTS;
+      lookup_record owner   = context_owner[c];
+      bit           skipped = 1'b0;
+      foreach (skip[j])
+        skipped |= skip[j] == c;
+      if (!skipped && owner != null && !owner.done && owner.reads.size() == 2
+          && outstanding[c][0] != 0 && outstanding[c][1] != 0)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  function automatic lookup_record reader_of(bit [63:0] address, bit candidate);
+    foreach (pending_order[i])
+      if (find_read(pending_order[i], address, candidate) >= 0)
+        return pending_order[i];
+    return null;
+  endfunction
+
+  task automatic read_of_candidate(lookup_record record, bit candidate, output read_item item);
+    foreach (record.reads[k])
+      if (record.reads[k].candidate == candidate) begin
+        wait_read(record, k, item);
+        return;
+      end
+    fail($sformatf("tag %04h has no read of candidate %0d", record.tag, candidate));
+    finish_run();
+  endtask
+
+  task automatic stray_edges();
+    entry_t       waiting[$];
+    entry_t       fillers[$];
+    lookup_record owners[$];
+    lookup_record record;
+    lookup_record next_owner;
+    lookup_record helper[2];
+    int           helper_context[2];
+    int           skip[$];
+    read_item     first;
+    read_item     second;
+    read_item     item;
+    bit [31:0]    beats_before;
+    bit [31:0]    beats_after;
+    bit [127:0]   next_key;
+    longint       counted;
+    longint       quiet_since;
+    longint       seen_requests;
+    longint       first_edge;
+    longint       last_edge;
+    int           context_id;
+    int           other_context;
+    int           kind;
+    bit           first_candidate;
+
+    default_knobs();
+    wait_idle(10000);
+    apb_read(12'h214, beats_before);
+    counted = count_value[COUNT_STRAY];
+
+    // Every context held, two-read lookups behind
+    pick_unused(waiting, EDGE_ROUNDS, 2);
+    foreach (builder.pool[i]) begin
+      entry_t entry  = builder.pool[i];
+      bit     chosen = 1'b0;
+      foreach (waiting[j])
+        chosen |= waiting[j].key == entry.key && waiting[j].table_id == entry.table_id;
+      if (!chosen && entry.table_id < 4 && key_idle(entry) && fillers.size() < CONTEXTS)
+        fillers.push_back(entry);
+    end
+    if (fillers.size() < CONTEXTS)
+      fail($sformatf("only %0d idle pool keys to hold the contexts", fillers.size()));
+    auto_deliver = 1'b0;
+    foreach (fillers[i])
+      void'(offer(fillers[i].key, fillers[i].table_id));
+    foreach (waiting[i])
+      void'(offer(waiting[i].key, waiting[i].table_id));
+    seen_requests = -1;
+    quiet_since   = cycle;
+    while (cycle - quiet_since < 400) begin
+      if (request_total != seen_requests) begin
+        seen_requests = request_total;
+        quiet_since   = cycle;
+      end
+      @(negedge clk);
+    end
+    if (busy_contexts() != CONTEXTS)
+      fail($sformatf("%0d contexts busy with %0d lookups offered and no bucket returned",
+                     busy_contexts(), fillers.size() + waiting.size()));
+
+    // Contexts with candidate 0 or candidate 1 in
+    for (int c = 0; c < 2; c++) begin
+      helper_context[c] = held_context(skip);
+      if (helper_context[c] < 0) begin
+        fail("no held context with both reads outstanding");
+        finish_run();
+      end
+      skip.push_back(helper_context[c]);
+      helper[c] = context_owner[helper_context[c]];
+      read_of_candidate(helper[c], c, item);
+      item.directed = 1'b1;
+      directed.push_back(item);
+    end
+    wait_directed();
+    context_id = held_context(skip);
+    skip.push_back(context_id);
+
+    for (int round = 0; round < EDGE_ROUNDS; round++) begin
+      kind   = round % 4;
+      record = context_owner[context_id];
+      owners.push_back(record);
+      read_of_candidate(record, 1'b0, first);
+      read_of_candidate(record, 1'b1, second);
+      if (second.accepted < first.accepted) begin
+        item   = first;
+        first  = second;
+        second = item;
+      end
+
+      // The owner's buckets
+      first_edge = first.accepted + 8;
+      if (first_edge < cycle + 3)
+        first_edge = cycle + 3;
+      last_edge = first_edge + (round % 2 == 1 ? 4 : 2);
+      first.directed  = 1'b1;
+      first.due       = first_edge;
+      second.directed = 1'b1;
+      second.due      = last_edge;
+      directed.push_back(first);
+      if (round % 2 == 1)
+        push_timed(stray_bucket(8'(context_id), first.candidate, record.key), first_edge + 2);
+      directed.push_back(second);
+
+      // Release and attach edges
+      case (kind)
+        0: push_timed(stray_bucket(8'(context_id), second.candidate, record.key), last_edge + 2);
+        1: push_timed(stray_bucket(8'(context_id), 1'(round / 4), record.key), last_edge + 3);
+        2: push_timed(stray_bucket(8'(context_id), !second.candidate, record.key), last_edge + 2);
+        default: begin
+          other_context = held_context(skip);
+          if (other_context < 0) begin
+            fail("no held context left for a bucket at the attach edge");
+            finish_run();
+          end
+          read_of_candidate(context_owner[other_context], 1'(round / 4), item);
+          item.directed = 1'b1;
+          item.due      = last_edge + 2;
+          directed.push_back(item);
+        end
+      endcase
+
+      // The new owner's requests
+      while (cycle < last_edge + 2)
+        @(negedge clk);
+      if (first.sampled != first_edge || second.sampled != last_edge)
+        fail($sformatf("bench: buckets of tag %04h at edges %0d and %0d, planned %0d and %0d",
+                       record.tag, first.sampled, second.sampled, first_edge, last_edge));
+      if (round > 0 && first.sampled - first.accepted != 8)
+        fail($sformatf("bench: first bucket of tag %04h after %0d cycles, planned 8", record.tag,
+                       first.sampled - first.accepted));
+      if (req_valid !== 1'b1 || req_context !== 8'(context_id)) begin
+        fail($sformatf("context %0d not on req_ after edge %0d, its last beat 0 at edge %0d",
+                       context_id, last_edge + 2, last_edge));
+        finish_run();
+      end
+      first_candidate = req_candidate;
+      next_owner      = reader_of(req_addr, req_candidate);
+      next_key        = next_owner != null ? next_owner.key : random128();
+      case (kind)
+        1: push_timed(stray_bucket(8'(helper_context[!first_candidate]), !first_candidate,
+                                   helper[!first_candidate].key), last_edge + 5);
+        2: push_timed(stray_bucket(8'(helper_context[first_candidate]), first_candidate,
+                                   helper[first_candidate].key), last_edge + 4);
+        default: push_timed(stray_bucket(8'(context_id), !first_candidate, next_key), last_edge + 4);
+      endcase
+      while (context_owner[context_id] == record || outstanding[context_id][0] == 0
+             || outstanding[context_id][1] == 0) begin
+        @(negedge clk);
+        if (cycle - last_edge > 200) begin
+          fail($sformatf("context %0d: new owner's reads not taken", context_id));
+          finish_run();
+        end
+      end
+      next_owner = context_owner[context_id];
+      read_of_candidate(next_owner, first_candidate, first);
+      read_of_candidate(next_owner, !first_candidate, second);
+      if (first.accepted != last_edge + REUSE_EDGES
+          || second.accepted != last_edge + REUSE_EDGES + 1)
+        fail($sformatf("context %0d requested again at edges %0d and %0d, its last beat 0 at edge %0d",
+                       context_id, first.accepted, second.accepted, last_edge));
+    end
+
+    // Every owner's result, then every stray counted
+    wait_strays_sent();
+    wait_directed();
+    wait_cycles(12);
+    foreach (owners[i])
+      if (!owners[i].done)
+        fail($sformatf("context %0d, round %0d: no result for tag %04h after both buckets",
+                       context_id, i, owners[i].tag));
+    auto_deliver = 1'b1;
+    wait_idle(40000);
+    apb_read(12'h214, beats_after);
+    if (longint'(beats_after - beats_before) != count_value[COUNT_STRAY] - counted)
+      fail($sformatf("beats 0 at the edges of context %0d: STRAY_BEATS went from %0d to %0d, expected %0d more",
+                     context_id, beats_before, beats_after, count_value[COUNT_STRAY] - counted));
+    $display("bench: %0d rounds of beats 0 at the release and attach edges of context %0d: STRAY_BEATS %0d to %0d",
+             EDGE_ROUNDS, context_id, beats_before, beats_after);
+  endtask
+
   task automatic test_stray();
     bit [31:0]    value;
     lookup_record record;
@@ -1345,6 +1589,9 @@
       for (int timing = RELEASE_LATE; timing <= RELEASE_BEAT0; timing++)
         if (kind != UNACCEPTED_SKID || timing != RELEASE_BEAT0)
           stray_unaccepted(kind, timing);
+
+    // Beats 0 around a release and an attach
+    stray_edges();
 
     // Table disabled and enabled again
     default_knobs();
