@@ -26,25 +26,32 @@ configuration, `signoff/natrolite_hpe_revb.toml`. Revision C is the 1.2 GHz
 grade, made the same way on the same database (`eco/revc.mk`,
 `signoff/natrolite_hpe_revc.toml`).
 
-The current layout is runs 30 and 31 (record "Runs 30 and 31: one
-response-context copy and transition repair"), built anew from the RTL of
-commit 6e37e80 by the flow in the tree, and run-32, revision C's rounds on
-run-30's database (revision C's record, section 9). Every ECO script in the tree is part
-of the build of some revision, so no script of an earlier layout is left
-outside it. The RTL, frozen at commit 0e27259, changed at commits 8efc993
-and b7a3023 for a failing test: a bucket for a read that was presented on
-`req_` but not yet accepted was taken as that read's response, and a read is
-now outstanding only from the edge after its acceptance (the interface's
-section 9). Commit 6e37e80 keeps one copy of the response context for both
-flag reads, which is what synthesis made of b7a3023's two. In sign-off's
-timing, revision A of run-30 meets setup by 25.4 ps at SS and hold by 5.1 ps
-at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5 ps at
-SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in sign-off's
-timing, on a path that the RTL repair made longer and that no Vt or size
-change can shorten. The whole sign-off runs of revisions A (run-30) and C
-(run-32) end SIGNOFF OPEN, on their pending rows alone; revision B's last
-whole run (run-31) ended SIGNOFF FAIL on the rtl check's random item, whose
-pending row was out of the list when that run started.
+The current RTL is commit 06cb7ca. It selects the context flags of a beat at
+R0 with 256 registered one-hot lines in place of the 8-bit registered context,
+for revision C's miss below (record "Runs 33 to 36: one-hot flag select at R0
+and a new layout"). The context unit is proved equal to that of commit
+6e37e80 at its outputs (`make check-context-equivalence`), so the function of
+the block is unchanged. That RTL's layout, run-34, is being built, and no
+figure of it is final yet.
+
+Every figure below is still that of the layout of commit 6e37e80: runs 30
+and 31 (record "Runs 30 and 31: one response-context copy and transition
+repair") and run-32, revision C's rounds on run-30's database (revision C's
+record, section 9). Every ECO script in the tree is part of the build of some
+revision, so no script of an earlier layout is left outside it. The RTL,
+frozen at commit 0e27259, changed at commits 8efc993 and b7a3023 for a
+failing test: a bucket for a read that was presented on `req_` but not yet
+accepted was taken as that read's response, and a read is now outstanding
+only from the edge after its acceptance (the interface's section 9). In
+sign-off's timing, revision A of run-30 meets setup by 25.4 ps at SS and hold
+by 5.1 ps at FF, and revision B's first round (run-31) meets 1.125 GHz by 8.5
+ps at SS. Revision C (run-32) misses 1.2 GHz by 30.3 ps at SS in sign-off's
+timing, on the 256-to-1 flag select that the stray-bucket repair made longer
+and that no Vt or size change could shorten. The whole sign-off runs of
+revisions A (run-30) and C (run-32) end SIGNOFF OPEN, on their pending rows
+alone; revision B's last whole run (run-31) ended SIGNOFF FAIL on the rtl
+check's random item, whose pending row was out of the list when that run
+started.
 
 Release 1.1 is commit 58e3aba (tag `release-1.1`) and release 1.0 is commit
 eaf1187 (tag `release-1.0`). Both hold the RTL from before the repair, and
@@ -122,6 +129,7 @@ Verilator 5, Icarus Verilog, KLayout, perl, the ASAP7 PDK, and `rumur`
 | `make check-lockstep-revb check-lockstep-revc` | the lockstep simulation of the RTL against revision B's and C's final netlists |
 | `make check-revb check-revb-clocks` | revision B against revision A: touched instances, SLVT share, power grid on every layer, keep-out, register skew and macro lead; `check-revb-fault` must fail |
 | `make check-revc check-revc-clocks check-revc-scan` | revision C against revision A: touched instances by kind with no register or clock-tree cell added or removed, macros and their places, SLVT share, power grid on every layer, keep-out, register skew, macro lead and the scan chains; each has a `-fault` twin that must fail |
+| `make check-context-equivalence` | the context unit of the checkout against that of `CONTEXT_BASE` (928fcc3) by k-induction, outside CI since it reads git history; `check-context-equivalence-fault` must not pass |
 | `make shift-timing` | setup and hold in mode `shift` on the final database |
 | `make signoff-record` | a whole sign-off run that renews `runs/signoff.csv` |
 
@@ -175,8 +183,10 @@ Open:
   run-32 and in sign-off's (193 endpoints, `signoff/pending`). Every
   failing path starts at the response context register, whose flag lookup
   out of 256 contexts enables the bucket store's write data, and 665 of the
-  666 cells on those paths are already SLVT. Closing it needs the lookup
-  decoded one cycle earlier in the RTL and a new layout of every revision.
+  666 cells on those paths are already SLVT. Commit 06cb7ca replaces that
+  select with registered one-hot lines, which gained 42 to 53 ps on those
+  paths at placement and left revision A's tree stage at +24.2 ps (run-34);
+  until run-34's rounds of revision C are timed, the miss stands.
   The size round was left out of `make revc`'s default after it gained 6.4
   ps before a full reroute that had not ended after 80 minutes at 40 GB.
 - Revision B has no whole run with the tool row listed. Its run was
@@ -205,6 +215,12 @@ Open:
   aims at such a read. The parked cases check at the ports that the read is
   issued again on its own context. The pipeline model sends strays only for
   attached reads, and neither protocol model sends a lone beat 1.
+- Reading the flags one cycle early from `rsp_context` (commit 1987148)
+  was tried and failed at placement by 71.1 ps from the ports (run-33),
+  since the port arrives at half the period. In that version each forwarded
+  update of the edge changes no decision for beats that the interface
+  allows, so copies without one forward pass the bench, and no legal test
+  can fail them. The current RTL has no forwarding.
 - The DRC deck samples 160 of the die's 800 windows in each run, and the
   rest are unchecked.
 - The timing models are optimistic against flat timing, by up to 22.5 ps of
@@ -234,16 +250,17 @@ Open:
 RTL freeze: the RTL was frozen at commit 0e27259, and any change from there
 needs its reason from a report, a review or a failing test. It changed at
 commits 8efc993 and b7a3023 for the failing stray-bucket case of
-`test=stray`, and at commit 6e37e80 for the rtl check of run-28, which found
-no partner for a register copy that synthesis had merged. The outline is
+`test=stray`, at commit 6e37e80 for the rtl check of run-28, which found
+no partner for a register copy that synthesis had merged, and at commit
+06cb7ca for revision C's setup miss of run-32. The outline is
 fixed in `flow/floorplan.tcl` from the first routed pass.
 
 Where the project's own checks stand in for something that `signoff` does
 not judge (scan chains, four-state reset, keep-out, pins, utilization, Vt
 mix, clock skew and macro lead, and revisions B's and C's touched cells,
 grid, macros and keep-out against revision A), `make signoff` runs them after
-the command. `.ci/run` took 38 minutes on 4 threads from a clean checkout
-of commit df6ab2c with an empty HOME, and passed; its mutant check left
-survivors 21 and 25 alone. The protocol models (`make model`) passed at commit ab6e1c1:
+the command. `.ci/run` took 33 minutes on 4 threads from a clean checkout
+of commit 31de0de with an empty HOME, and passed, its mutants check among
+them. The protocol models (`make model`) passed at commit ab6e1c1:
 2,020,050 states for the message model and 977,209 for the pipeline model,
 with no error found.
