@@ -69,6 +69,11 @@ run-31  6e37e80     ECO        +8.5          0.0           -10.4   n/a       0  
 run-31  6e37e80     sign-off   +8.5          0.0           +5.1    0         0      11,759.2 (83,285 cells)
 run-32  fd53a17     ECO        -30.3         -2.371        -10.4   n/a       0      11,759.2 (83,285 cells)
 run-32  fd53a17     sign-off   -30.3         -2.371        +3.1    0         0      11,759.2 (83,285 cells)
+run-33  1987148     placed     -71.1         -0.331        n/a     n/a       n/a    10,729.7 (77,651 cells)
+run-33  1987148     tree       -116.4        -20.165       +9.5    n/a       n/a    11,439.4 (82,524 cells)
+run-34  06cb7ca     placed     +0.4          0.0           n/a     n/a       n/a    10,915.2 (78,332 cells)
+run-34  06cb7ca     tree       +24.2         0.0           +8.8    n/a       n/a    11,642.1 (83,336 cells)
+run-34  06cb7ca     global     +30.3         0.0           +10.0   0         n/a    11,689.5 (83,706 cells)
 ======  ==========  =========  ============  ============  ======  ========  ====== ==============================
 
 From run 05 on, hold is the worst hold slack at FF, and cell counts leave

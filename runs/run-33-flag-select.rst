@@ -118,3 +118,57 @@ candidate, or a beat 0 one cycle after its read's acceptance. Probes outside
 the bench that sent such beats told them apart, and are not kept as tests,
 because the interface leaves their outcome undefined (Natrolite-HPE
 Interface, section 6).
+
+Run-34: revision A
+==================
+
+Every stage of revision A ran anew from the RTL of 06cb7ca on 8 threads
+(``make final``), from synthesis at 16:41 UTC:
+
+.. code-block:: text
+
+   synth: done in 209 s
+   floorplan: done in 20 s
+   power: done in 16 s
+   scan: done in 15 s
+   global_place: done in 385 s
+   place: done in 168 s
+   scan_stitch: done in 83 s
+   cts: done in 8725 s
+   global_route: done in 2267 s
+
+Synthesis gave 78,332 placed cells with the 256 select registers, against
+77,734 for 6e37e80. The setup repair after the tree took the worst slack from
+-53.5 to +35.4 ps against its 40 ps margin in 658 resizes, 596 of them Vt
+swaps, and the hold repair then took most of the stage's 2 h 25 min. Global
+routing left no overflow on any layer.
+
+.. code-block:: text
+
+   corners (cts): setup SS 24.2 / 0.0 ps, hold FF 8.8 / 0.0 ps, hold SS 10.0 ps, lead FF 71.3 ps, 91037 cells, 52.3% utilization, 2898 hold cells (0 at macros)
+   corners (global_route_repaired): setup SS 30.3 / 0.0 ps, hold FF 10.0 / 0.0 ps, hold SS 10.3 ps, lead FF 64.1 ps, 91407 cells, 52.4% utilization, 3022 hold cells (0 at macros)
+
+The table compares the stages with run-30's:
+
+===================================  ==================  ==================
+Revision A, setup SS (ps)            Run-30 (6e37e80)    Run-34 (06cb7ca)
+===================================  ==================  ==================
+placed                               -5.3                +0.4
+after the tree                       +11.1               +24.2
+global route, repaired               +36.0               +30.3
+===================================  ==================  ==================
+
+After global routing the worst start groups are the decode from the ports
+(``rsp_context[7]`` to ``u_context/r0_select[143]``, +30.3 ps) and the result
+queue's ``result_ready`` (+37.4 ps). The R0 select reaches the bucket store's
+write data at +43.5 ps. Timed with revision C's constraints on the database
+after the tree, on estimated wires and before any of its rounds, the worst
+register paths were the join's lowest-slot register from the key store
+(-54.7 ps) and the bucket store's write data from the R0 select (-49.9 ps),
+with 1.0% of the cells SLVT. Run-32's revision C had started from run-30's
+database and ended at -30.3 ps with 5,220 cells swapped.
+
+Run-34's placement:
+
+.. image:: images/run34_placed.png
+   :width: 50%
